@@ -1,0 +1,345 @@
+Sardonyx-ARE interface
+======================
+
+Sardonyx-ARE takes eight peers' index-sorted gradient lists on a credit-based ingress stream, merges them, adds the
+values that share an index and sends the summed list out on a valid/ready egress stream, one 256-index window at a
+time. This document gives what is seen at the ports and registers, fully enough to write a testbench from. The
+block's internals are in the specification.
+
+Entries and steps
+-----------------
+
+An entry is 64 bits. Bits 63 to 32 hold the index and bits 31 to 0 the value, a 32-bit two's-complement number.
+Every index from 0 to 0xFFFFFFFF is legal.
+
+A step is one allreduce operation. In each step every peer sends one list. A list is a sequence of chunks, and a
+chunk is a sequence of beats of up to four entries that ends with a beat that has ``rx_last`` set. The last chunk of
+a list has ``rx_eol`` set on its last beat. Within one peer's list the indices must be strictly increasing, across
+chunk boundaries too. An empty list is a chunk of one beat with ``rx_keep`` zero and both ``rx_last`` and ``rx_eol``
+set.
+
+For each step the block sends every index that appears in at least one peer's list exactly once, with the sum of its
+values over all peers, in increasing index order. Sums wrap modulo 2^32. An index whose sum is zero is still sent.
+The step's last beat has ``tx_end`` set. Steps leave the block in the order in which they were completed at
+ingress, and a step is complete when all eight peers have sent their ``rx_eol`` beat for it.
+
+Ports
+-----
+
+All ports are synchronous to ``clk`` unless the table says otherwise, and all are registered at the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - Core clock, 1.0625 GHz (941.18 ps)
+   * - ``rst_n``
+     - in
+     - 1
+     - Core reset, active low, asynchronous assert
+   * - ``mgmt_clk``
+     - in
+     - 1
+     - Register port clock, 250 MHz, asynchronous to ``clk``
+   * - ``mgmt_rst_n``
+     - in
+     - 1
+     - Register port reset, active low, asynchronous assert
+   * - ``rx_valid``
+     - in
+     - 1
+     - An ingress beat is present
+   * - ``rx_peer``
+     - in
+     - 3
+     - Peer that sent the beat
+   * - ``rx_keep``
+     - in
+     - 4
+     - Entries present, from lane 0. Legal values are 0000, 0001, 0011, 0111 and 1111
+   * - ``rx_last``
+     - in
+     - 1
+     - Last beat of a chunk
+   * - ``rx_eol``
+     - in
+     - 1
+     - Last beat of the peer's list for this step. Only legal with ``rx_last``
+   * - ``rx_data``
+     - in
+     - 256
+     - Entry e (lane e) at bits 64e+63 to 64e
+   * - ``rx_credit``
+     - out
+     - 8
+     - Bit p pulses high for one cycle for each chunk buffer that peer p may use
+   * - ``tx_valid``
+     - out
+     - 1
+     - An egress beat is present
+   * - ``tx_ready``
+     - in
+     - 1
+     - The receiver takes the beat in this cycle
+   * - ``tx_data``
+     - out
+     - 256
+     - Sparse beat: entry e at bits 64e+63 to 64e. Dense beat: the value of index 8 ``tx_group`` + j at bits 32j+31 to 32j
+   * - ``tx_dense``
+     - out
+     - 1
+     - The beat is dense
+   * - ``tx_group``
+     - out
+     - 29
+     - Dense beat: bits 31 to 3 of the indices it holds. Zero in a sparse beat
+   * - ``tx_count``
+     - out
+     - 3
+     - Sparse beat: number of entries, 0 to 4, from lane 0. Zero in a dense beat
+   * - ``tx_end``
+     - out
+     - 1
+     - Last beat of a step
+   * - ``mgmt_req``
+     - in
+     - 1
+     - Register request, on ``mgmt_clk``
+   * - ``mgmt_we``
+     - in
+     - 1
+     - Write when high, read when low, on ``mgmt_clk``
+   * - ``mgmt_addr``
+     - in
+     - 16
+     - Byte address, on ``mgmt_clk``. Bits 1 and 0 are ignored
+   * - ``mgmt_wdata``
+     - in
+     - 32
+     - Write data, on ``mgmt_clk``
+   * - ``mgmt_ack``
+     - out
+     - 1
+     - Register acknowledge, on ``mgmt_clk``
+   * - ``mgmt_rdata``
+     - out
+     - 32
+     - Read data, valid while ``mgmt_ack`` is high, on ``mgmt_clk``
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable. Held low in functional operation
+   * - ``scan_in``
+     - in
+     - 16
+     - Scan chain inputs (chains 0 to 14 on ``clk``, chain 15 on ``mgmt_clk``)
+   * - ``scan_out``
+     - out
+     - 16
+     - Scan chain outputs
+
+Ingress
+-------
+
+A beat is taken in every cycle in which ``rx_valid`` is high. There is no ready signal, so flow control is by
+credits. Each peer has two chunk buffers in the block. After the core reset ends and the configuration has been sent
+across (see Resets), the block returns two credits to every peer, as ``rx_credit`` equal to 0xFF in two consecutive
+cycles. From then on, a credit is returned for peer p, as one cycle of ``rx_credit[p]`` high, each time the block has
+finished with one of peer p's chunks. Credits for different peers may be returned in the same cycle, and two credits
+for one peer come in different cycles.
+
+The sender needs one credit to start a chunk, including an empty chunk, and the credit is spent by the first beat of
+the chunk. The other beats of a chunk need no credit. Beats of different peers may interleave freely, but the beats
+of one peer's chunk arrive in order and one peer has at most one chunk open at a time. A peer may send the chunks of
+its next step as soon as it holds credits, while the current step drains.
+
+Every beat of a chunk except its last must carry four entries (``rx_keep`` 1111). A chunk holds at most 256 entries,
+so at most 64 beats. The block checks the stream and counts violations in ``ERRORS``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Violation
+     - ``ERRORS`` bit
+     - What the block does
+   * - A beat starts a chunk for a peer that has no credit
+     - 0 (credit overrun)
+     - The beat is dropped. The peer's next beat again counts as the start of a chunk
+   * - A chunk's entries past the 256th
+     - 1 (chunk length)
+     - The beats that hold them are dropped, but ``rx_last`` and ``rx_eol`` on them still take effect
+   * - An index equal to or below the previous index of the same peer's list in this step
+     - 2 (index order)
+     - The entry is dropped. Its lane is kept as a copy of the previous index with value zero, which changes no sum
+   * - A beat other than a chunk's last without four entries, an illegal ``rx_keep``, or ``rx_eol`` without ``rx_last``
+     - 4 (beat format)
+     - The beat's entries are dropped. ``rx_last`` on it still takes effect. ``rx_eol`` without ``rx_last`` is ignored
+
+A dropped beat or entry is not counted in ``ENTRIES``. The block never overwrites a chunk buffer that holds unread
+data, whatever the sender does.
+
+Egress
+------
+
+A beat is transferred in each cycle in which ``tx_valid`` and ``tx_ready`` are both high. While ``tx_valid`` is high
+and ``tx_ready`` is low, the block holds every ``tx_`` output steady. ``tx_valid`` never falls without a transfer.
+
+The output of a step is cut into windows. A window is the set of indices that share bits 31 to 8, and its fill is
+the number of distinct indices of the window in the step's output. A window goes out dense when its fill is greater
+than the dense threshold in effect when the window opened, and sparse otherwise. The threshold in effect is the value
+of ``DENSE_THRESHOLD`` that has landed in the core (see Registers).
+
+A dense window goes out as beats of eight values, one beat for each group of eight indices (index bits 31 to 3) that
+holds at least one entry, in increasing order. Value j of the beat (bits 32j+31 to 32j of ``tx_data``) is the sum of
+index 8 ``tx_group`` + j, or zero where that index has no entry. A dense beat has ``tx_dense`` high and ``tx_count``
+zero.
+
+Sparse windows go out as beats of up to four entries, each with its index and sum, in increasing index order from
+lane 0. Consecutive sparse windows of one step share beats, so a sparse beat can hold entries of several windows. A
+sparse beat holds fewer than four entries only when it is the last beat of the step or the next entry belongs to a
+dense window. Unused lanes of a sparse beat are zero, ``tx_dense`` is low and ``tx_group`` is zero.
+
+The last beat of every step has ``tx_end`` set. A step with no entry at all (all eight lists empty) sends one sparse
+beat with ``tx_count`` zero and ``tx_end`` set.
+
+Example. With the threshold at 2, a step whose output is (0x105, 7), (0x10F, 1), (0x110, 2), (0x2A0, 5) and (0x2A4, 3)
+has two windows. Window 0x1 has fill 3 and goes dense as three beats: group 0x20 with value 7 in lane 5, group 0x21
+with value 1 in lane 7, and group 0x22 with value 2 in lane 0. Window 0x2 has fill 2 and goes sparse as one beat with
+``tx_count`` 2 and ``tx_end`` set.
+
+Register port
+-------------
+
+The register port runs on ``mgmt_clk`` with a four-phase handshake. The requester drives ``mgmt_we``, ``mgmt_addr``
+and ``mgmt_wdata`` and then raises ``mgmt_req``, and holds them all until it sees ``mgmt_ack`` high. The block
+performs the access and raises ``mgmt_ack``, with ``mgmt_rdata`` valid for a read. The requester then lowers
+``mgmt_req``, the block lowers ``mgmt_ack``, and the next request may start once ``mgmt_ack`` is low. ``mgmt_rdata``
+is zero while ``mgmt_ack`` is low and for a write. An access to an address that the table does not list reads zero
+and its write is ignored, and it is acknowledged as usual.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x53415201
+     - Block code 0x534152 and revision 0x01
+   * - 0x0004
+     - ``CONTROL``
+     - WO
+     - 0
+     - Bit 0: writing 1 clears ``STEPS``, ``DENSE``, ``SPARSE`` and ``ENTRIES``. Reads zero
+   * - 0x0008
+     - ``DENSE_THRESHOLD``
+     - RW
+     - 128
+     - Bits 8 to 0. A window goes dense when its fill is greater than this value
+   * - 0x000C
+     - ``STATUS``
+     - RO
+     - see below
+     - Bit 0 ``CORE_RESET``, bit 1 ``IDLE``, bit 2 ``NO_CORE``, bits 31 to 16 steps completed modulo 2^16
+   * - 0x0010
+     - ``ERRORS``
+     - RW1C
+     - 0
+     - Bit 0 credit overrun, bit 1 chunk length, bit 2 index order, bit 3 reserved (reads 0), bit 4 beat format
+   * - 0x0014
+     - ``STEPS``
+     - RO
+     - 0
+     - Steps whose ``tx_end`` beat has been transferred
+   * - 0x0018
+     - ``DENSE``
+     - RO
+     - 0
+     - Dense windows sent (counted at the window's last beat)
+   * - 0x001C
+     - ``SPARSE``
+     - RO
+     - 0
+     - Sparse windows sent (counted when the window's last entry is transferred)
+   * - 0x0020
+     - ``ENTRIES``
+     - RO
+     - 0
+     - Entries accepted at ingress (stored in a chunk buffer)
+
+Counters are 32 bits and wrap. ``STATUS.CORE_RESET`` is 1 while the core is in reset as the register port sees it.
+``STATUS.IDLE`` is 1 when the block holds no chunk, no entry and no part of a list or step, and the egress holds no
+beat.
+``STATUS.NO_CORE`` is 1 when the last access that needed the core (below) was completed without it.
+
+``ID``, ``DENSE_THRESHOLD`` and ``STATUS.CORE_RESET`` live in the register port. ``STATUS`` bits 1 and 31 to 16,
+``ERRORS``, the counters and ``CONTROL`` writes need the core: the register port sends the access across to the core
+and acknowledges it when the core has answered. An access that needs the core while the core is in reset, or whose
+core side is reset before it answers, is acknowledged without it. A read then returns zero in every field that needs
+the core, and a write has no effect. Either way it sets ``STATUS.NO_CORE``, and the next access that needs the core
+and completes with it clears ``STATUS.NO_CORE``.
+
+A write to ``DENSE_THRESHOLD`` updates the register port's copy and is acknowledged once the new value has landed in
+the core, or at once if the core is in reset.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A ``DENSE_THRESHOLD`` write as a window opens or closes
+     - A window uses the value in effect when it opens. Every window that opens after the write is acknowledged uses
+       the new value, every window that opened before the request was raised uses the old one, and a window that
+       opens in between may use either
+   * - A ``CONTROL`` clear in the cycle in which a counter counts
+     - The clear wins and that count is lost. Counts after the acknowledge are kept
+   * - An ``ERRORS`` write of 1 in the cycle in which the same error occurs again
+     - The new error wins, so the bit stays set
+   * - A read of a counter while it counts
+     - The value is sampled in one core cycle between the request and the acknowledge
+   * - Two chunks of different peers in the same cycle
+     - Cannot happen, since the port carries one beat a cycle
+   * - An egress beat held by ``tx_ready`` low while new steps arrive
+     - Ingress goes on while credits last. Credits stop when buffers fill, and nothing is lost
+   * - A read of ``STATUS`` during a core reset
+     - ``CORE_RESET`` and ``NO_CORE`` read 1, all other bits 0
+
+Resets
+------
+
+``rst_n`` resets the core and ``mgmt_rst_n`` the register port. Both are asserted asynchronously and released
+synchronously inside the block. Each clock must run while its reset is asserted.
+
+While the core is in reset no credit is returned, ``tx_valid`` is low and ingress beats are dropped without an
+error. After ``rst_n`` rises, the core waits until the register port has sent it the whole configuration, and only
+then returns two credits to every peer. Ingress beats that arrive before those credits are dropped as credit
+overruns. A core reset loses every chunk in the block and the step in progress. The sender must treat an assertion of
+``rst_n`` as the loss of all its credits and abandon its open chunks and lists. A step that was cut by the reset does
+not resume, and the first beat after the reset starts a new step for every peer.
+
+While the register port is in reset ``mgmt_ack`` stays low and requests are not taken. ``DENSE_THRESHOLD`` returns to
+128. When ``mgmt_rst_n`` rises, the register port sends the configuration across again, so the core's copy of the
+threshold is 128 again from then on. A register port reset alone does not disturb traffic, returns no credit and
+clears no error or counter, since those live in the core. A core reset alone does not disturb the register port:
+``DENSE_THRESHOLD`` keeps its value and is sent across again when the core comes out of reset.
+
+Minimum reset lengths. ``rst_n`` must stay low for at least 16 ``clk`` cycles and at least 4 ``mgmt_clk`` cycles
+(16 ns at the nominal clocks). ``mgmt_rst_n`` must stay low for at least 4 ``mgmt_clk`` cycles and at least 16
+``clk`` cycles. The derivation is in the specification under Resets.
+
+After either reset ends, the first access is taken in the first cycle in which the port's handshake allows it. The
+core returns its initial credits within 64 ``clk`` cycles and 16 ``mgmt_clk`` cycles of ``rst_n`` rising, if the
+register port is out of reset by then.

@@ -1,0 +1,231 @@
+Sardonyx-ARE specification
+==========================
+
+Sardonyx-ARE is the sparse allreduce merge engine of the SmartNIC. It merges eight peers' index-sorted gradient
+lists into one summed, index-sorted list at up to four entries a cycle. Each peer's chunks land in that peer's pair
+of SRAMs, eight leaf readers feed a three-level tree of merge nodes, a combine stage adds equal indices, and a
+formatter sends the result one 256-index window at a time, dense or sparse. It is one flat ASAP7 block closed at
+1.0625 GHz. What is seen at the ports and registers is specified in the Sardonyx-ARE interface document, and this
+document gives the design behind it.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   rx pins -> rx_ingress -> run_writer -> 16 leaf SRAMs -> 8 leaf_reader
+                 ^ credits                                      |
+                 +------------- buffer free --------------------+
+                                                                v
+             4 L1 merge_node (1 entry) -> 4 merge_fifo -> 2 L2 merge_node (2 entries)
+             -> 2 merge_fifo -> root merge_node (4 entries) -> combine -> formatter
+             -> 2 window SRAMs -> formatter -> tx pins
+
+Inside the tree every entry carries a 33-bit key, ``{end, index}``, and a 32-bit value. The ``end`` bit is set only
+on end-of-list markers and padding, so every real index, 0xFFFFFFFF included, sorts below a marker. A tree entry is
+therefore 65 bits: ``{end, index[31:0], value[31:0]}``.
+
+Units
+-----
+
+Every unit runs on ``clk`` with a synchronous active-low reset ``rst_n`` from the core reset synchronizer, except
+``mgmt_port`` and the register side of the crossing, which run on ``mgmt_clk``. The table gives the interfaces
+between units. Between the tree, combine and formatter the flow control is valid/room: the consumer drives ``room``
+from a register, and the producer may assert ``valid`` in a cycle only when ``room`` is high in that cycle, so the
+consumer must be able to take a transfer in every cycle in which it showed ``room``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Inputs
+     - Outputs
+   * - ``rx_ingress``
+     - ``rx_*`` pins, ``credit_return[7:0]`` (one pulse a freed buffer), ``start_credits`` (level, configuration has
+       landed after the core reset)
+     - ``rx_credit`` pins, ``beat_valid``, ``beat_peer[2:0]``, ``beat_count[2:0]``, ``beat_last``, ``beat_eol``,
+       ``beat_data[255:0]``, error pulses ``error_credit``, ``error_length``, ``error_order``, ``error_format``,
+       ``accepted[2:0]`` (entries stored this cycle), ``busy``
+   * - ``run_writer``
+     - the ``beat_*`` stream
+     - per channel c (peers 2c and 2c+1): ``write_address[c]``, ``write_data[c]``, and ``write_enable[2p+b]`` for
+       each leaf SRAM. Per peer: ``chunk_valid[p]``, ``chunk_buffer[p]``, ``chunk_count[p][8:0]``,
+       ``chunk_eol[p]``. ``busy``
+   * - ``leaf_reader`` (8)
+     - the peer's ``chunk_*``, ``read_data0``, ``read_data1``, ``leaf_pop``
+     - ``read_enable[1:0]``, ``read_address[5:0]``, ``buffer_free``, ``leaf_valid``, ``leaf_entry[64:0]``, ``busy``
+   * - ``merge_tree``
+     - ``leaf_valid[7:0]``, ``leaf_entry[8][64:0]``, ``root_room``
+     - ``leaf_pop[7:0]``, ``root_valid``, ``root_tuple[ROOT_WIDTH][64:0]``, ``busy``
+   * - ``combine``
+     - ``root_valid``, ``root_tuple``, ``out_room``
+     - ``root_room``, ``out_valid``, ``out_count[2:0]``, ``out_entries[ROOT_WIDTH][63:0]``, ``out_step_end``,
+       ``busy``
+   * - ``formatter``
+     - the combine's ``out_*``, ``threshold[8:0]``, window SRAM read data, ``tx_ready`` pin
+     - ``out_room``, window SRAM ports, ``tx_*`` pins, ``step_done``, ``dense_done``, ``sparse_done[2:0]``,
+       ``busy``
+   * - ``core_registers``
+     - the crossing's request, error pulses, ``accepted``, ``step_done``, ``dense_done``, ``sparse_done``, ``idle``
+     - the crossing's answer, ``threshold[8:0]``, ``start_credits``
+   * - ``mgmt_port``
+     - ``mgmt_*`` pins, ``core_in_reset`` (synchronized to ``mgmt_clk``), the crossing's answer
+     - ``mgmt_ack``, ``mgmt_rdata``, the crossing's request
+
+A leaf reader's SRAM port and the run writer's meet in the ``sram_64x256`` wrapper, which has a write port and a read
+port in front of the single-port macro. The run writer writes only a buffer that the credit scheme has handed to it,
+and the leaf reader reads only a buffer that has been handed back full, so the two ports never meet on one macro.
+The wrapper gives the write port priority and an assertion flags a collision.
+
+Ingress
+~~~~~~~
+
+``rx_ingress`` registers the beat at the pins and checks it in the next stages. It keeps, for each peer, the credits
+that the sender holds (0 to 2), whether a chunk is open, the open chunk's entry count and the last accepted index of
+the peer's list in this step. A beat that starts a chunk takes one credit, and a beat that finds no credit is dropped
+and flagged. The order check compares each lane with the previous lanes of the beat and with the peer's last index,
+all in parallel, and a failing lane is replaced by a copy of the running maximum with value zero. The credit returns
+from the leaf readers are counted back in and sent out on ``rx_credit`` from a register at the pins.
+
+``run_writer`` keeps, for each peer, the buffer being filled and its row count. It sends each beat east or west
+along the north band through one register stage above each channel, into that channel's write register, which
+writes one row of one of the channel's four SRAMs. At ``beat_last`` it hands the buffer to the leaf reader with its
+entry count and ``eol`` flag.
+
+Leaf readers
+~~~~~~~~~~~~
+
+A leaf reader reads the rows of a landed chunk in order into two row registers, each behind its own clock gate, and
+offers one entry a cycle from an output register that already holds the next entry when the node pops. When a
+chunk is read out it frees the buffer, which returns the credit. After the last entry of a chunk with ``eol`` it
+offers one end marker and then moves on to the next step. A zero-entry chunk is freed without a read.
+
+Merge tree
+~~~~~~~~~~
+
+A ``merge_node`` of width W holds two head tuples, A and B, each W entries sorted by key. It fires when both heads
+are valid and its output has room. Firing outputs the lower W entries of the bitonic merge of A and B. The head whose
+last key is smaller reloads from its input, with ties going to A (the lower-numbered input), and the other head takes
+the upper W entries of the merge. The kept head therefore always holds the larger last key, and the next decision
+compares only the new tuple's last key with it. If the reload input has no tuple ready, that head goes empty and the
+node waits. When both heads hold only end markers, the node outputs one tuple of end markers, empties both heads
+and starts on the next step.
+
+Within one step, the stream between two levels is a sequence of tuples sorted by key, in which only the last data
+tuple may carry end markers in its upper lanes as padding, followed by exactly one tuple of end markers. Each
+``merge_fifo`` packs its child's W-entry tuples into its parent's 2W-entry tuples and keeps this rule, so it never
+packs entries of two steps into one tuple. It stands at its parent's input, holds the next tuple in a register ahead
+of the pop, and passes a tuple to the parent's head register in the cycle after it was written when it is empty.
+Its room flag is registered. Each FIFO row sits behind its own clock gate.
+
+The two one-cycle loops of the tree are the node decision (compare the two last keys, pop one input, present its
+next tuple) and the merge data path (the merged upper half back into a head register, three compare-exchange stages
+at the root).
+
+Combine
+~~~~~~~
+
+The combine takes root tuples, adds entries with equal indices across lanes and across consecutive tuples, and
+compacts the survivors to the low lanes. The last distinct index of a tuple is held in a carry register until the
+next tuple shows whether it continues. The equality of the next tuple's first index with the carry's index is
+computed one stage ahead, so that the loop holds only the 32-bit add and the select. The loop must close with at
+least 60 ps of slack at the slow corner, because the late change widens the add to 35 bits. The end-marker tuple
+flushes the carry and sets ``out_step_end``.
+
+Formatter
+~~~~~~~~~
+
+The formatter uses the two window SRAMs as one ring of 128 rows, with even rows in ``u_window_sram_0`` and odd rows
+in ``u_window_sram_1``. It writes the combine's survivors compacted, four to a row, across window boundaries, and
+keeps the partial row in a tail register. At the end of a step it writes the partial row, padded, so the next step
+starts on a row boundary. Write and read of one macro in one cycle cannot both happen, so the write waits one cycle
+and the two sides then fall into step on alternate macros.
+
+The write side counts each window's fill and, when the window closes (the next window's first entry or the step's
+end), pushes the window's dense decision into a queue, using the threshold that it latched when the window opened.
+The read side reads only entries of closed windows. It reads one row a cycle into an entry queue, tags each entry
+with its window's decision and a step-end mark, and builds one beat a cycle: a dense beat from the entries that share
+index bits 31 to 3 with the head entry, or a sparse beat from up to four entries of sparse windows of the same step.
+The beat goes to the egress register. ``tx_ready`` drives only the egress registers' hold and a registered occupancy,
+so it never reaches the read side's decision in the cycle it arrives.
+
+A full window of 256 survivors takes 64 rows, and the ring holds two. A run of windows of any size therefore drains
+at one row a cycle on both sides, and windows of very different size do not stall each other.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Use
+   * - ``u_leaf_sram_p{0..7}_b{0,1}``
+     - Peer p's chunk buffers b. A 256-entry chunk fills 64 rows, four entries a row, entry 4r+e in bits 64e+63 to 64e
+       of row r
+   * - ``u_window_sram_{0,1}``
+     - The formatter's ring, even and odd rows
+
+All 18 are ``fakeram7_64x256`` (64 words of 256 bits, one read-write port) behind ``sram_64x256``. The macro's
+Liberty view is typical-only, so every figure that rests on it is an estimate. The project keeps its own
+behavioural model of the macro for simulation.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Setup / hold uncertainty
+   * - ``clk``
+     - 941.18 ps
+     - 10 ns
+     - 28 / 8 ps
+   * - ``mgmt_clk``
+     - 4.0 ns
+     - 10 ns
+     - 120 / 8 ps
+
+The two clocks are asynchronous. They meet at one four-phase handshake between ``mgmt_port`` and
+``core_registers``. The register side holds a request (kind, register, write data) and raises a request level, the
+core side samples it through a two-flop synchronizer, performs the access, holds the answer and raises an
+acknowledge level, which returns through another two-flop synchronizer. Each side returns its level to zero only
+after it has seen the other side's level, and a reset of either side alone drops that side's level, so the other
+side finishes or abandons the transfer. The register side also synchronizes ``rst_n`` through a reset synchronizer of
+its own, so it sees a core reset at once and completes waiting accesses without the core.
+
+Every flop has a synchronous reset or none, except the three reset synchronizers (core, register port, and the
+register port's copy of the core reset), whose flops assert asynchronously and are the only flops left out of scan.
+The core reset is distributed through one register stage for each unit.
+
+Resets
+~~~~~~
+
+The minimum lengths in the Sardonyx-ARE interface document, Resets, follow from what each reset must clear.
+
+The core reset must reach the register side, whose reset synchronizer asserts at once but needs the reset held
+through at least two ``mgmt_clk`` edges so that an access in flight is abandoned and its acknowledge level is seen
+low (two more edges). That gives four ``mgmt_clk`` cycles. On the core side, the reset synchronizer needs two
+``clk`` edges and the reset distribution stage one more, and every synchronous reset then needs one edge, so five
+``clk`` cycles would do. Sixteen gives margin for the two-flop request synchronizer to settle. At the nominal clocks
+the four ``mgmt_clk`` cycles (16 ns) bind.
+
+The register port reset must drop the request level and let the core side see it low through its two-flop
+synchronizer and drop its acknowledge, which the register side must see low before its first request after the
+reset. That takes two ``clk`` cycles for the core side and two ``mgmt_clk`` cycles for the return, so four
+``mgmt_clk`` cycles and sixteen ``clk`` cycles bound it.
+
+After the core reset ends, the register side sends the whole configuration (one access), and the core returns its
+initial credits only after that access has landed. After the register port reset ends, it sends the configuration
+again, and the core takes the new value without returning credits.
+
+Scan
+~~~~
+
+The scan ports stand in the RTL, with ``scan_out`` tied low. The flow swaps every flop except the reset synchronizers
+to ``SDFHx*`` and stitches 16 chains by placement, chains 0 to 14 on ``clk`` and chain 15 on ``mgmt_clk``. No chain
+mixes clocks or ends on a synchronizer's first stage. Each ``clock_gate`` is an ``ICGx1_ASAP7_75t_R`` with SE tied
+to ``scan_en``.

@@ -1,0 +1,30 @@
+// Write and read ports in front of one single-port 64x256 macro
+module sram_64x256 (
+    input  logic         clk,
+    input  logic         write_enable,
+    input  logic [5:0]   write_address,
+    input  logic [255:0] write_data,
+    input  logic         read_enable,
+    input  logic [5:0]   read_address,
+    output logic [255:0] read_data
+);
+
+    logic       chip_enable;
+    logic [5:0] address;
+
+    assign chip_enable = write_enable | read_enable;
+    assign address = write_enable ? write_address : read_address;
+
+    fakeram7_64x256 u_macro (
+        .clk    (clk),
+        .ce_in  (chip_enable),
+        .we_in  (write_enable),
+        .addr_in(address),
+        .wd_in  (write_data),
+        .rd_out (read_data)
+    );
+
+    // Users keep the ports apart by construction
+    port_collision: assert property (@(posedge clk) !(write_enable && read_enable));
+
+endmodule
