@@ -1,0 +1,109 @@
+Design review
+=============
+
+The plan was reviewed before the RTL was written by readers who had the requirements and the plan and no part in
+either. Each finding below is a case that fails on the plan as it stood, with the fix now in the specification and
+the test or run that covers it. Findings R1 to R11 come from the first review and S1 to S4 from a second reading of
+the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - All leaves read in cycle 1, and an L2 node that waits for its reload tuple first fires in cycle 8, so the root
+       output register loads in cycle 14 to 17, over the 10-cycle budget
+     - high
+     - A node fires on two valid heads and takes a bubble when the reload tuple is late. Each FIFO stands at its
+       parent's input and an empty FIFO passes a tuple to the parent's head register in the next cycle
+     - Leaf-to-root latency bench (first entry after idle and worst over random lists)
+   * - R2
+     - Peer 3 sends one entry with index 0xFFFFFFFF and every other list is empty. An all-ones end marker cannot be
+       told from the entry
+     - high
+     - A 33rd key bit ``end`` in every head, FIFO entry and compare
+     - Bench run with index 0xFFFFFFFF from one peer and from all peers, the next step already arriving
+   * - R3
+     - Every peer sends an empty list, no window opens and no ``tx_end`` appears for the step
+     - high
+     - A step with no entry sends one beat with ``tx_count`` zero and ``tx_end``
+     - Bench run with an empty step followed by a normal step
+   * - R4
+     - One index gets +0x7FFFFFFF, +0x7FFFFFFF, -0x80000000 and -0x7FFFFFFF. A clamp at each add gives -2^31 in peer
+       order and -1 in another. A constant spare status bit is removed by synthesis
+     - high
+     - The late change widens lane sums and carry to 35 bits and clamps once at the combine output. The carry loop
+       keeps 60 ps of slack at SS in release 1.0, and the new error bit joins the existing status and clear crossing
+     - Combine loop slack in the placed timing report, and the late change's own bench run
+   * - R5
+     - Software writes 200 to ``DENSE_THRESHOLD``, then ``mgmt_rst_n`` alone returns the register to 128 while the
+       core keeps 200, so a window of fill 150 goes out sparse while software reads 128
+     - medium
+     - After either reset ends, the register port sends the configuration again. The core returns its initial
+       credits only after the copy that follows its own reset has landed
+     - Bench runs of each reset alone with a threshold other than 128 and a fill between the two values
+   * - R6
+     - Each peer keeps one index in 256, so a window holds about 8 entries and needs 2.4 beats and row accesses for
+       2 root cycles, which caps the rate near 3.4 entries a cycle
+     - high
+     - Only complete rows are written, and consecutive sparse windows share beats
+     - Workload run (at least 30% of entries in sparse windows under 64 survivors) and a one-in-1,024 bench case
+   * - R7
+     - A contiguous window of 129 survivors fills 33 rows but takes 49 cycles to drain as 32 dense beats
+     - medium
+     - Only dense beats that hold an entry are sent, each naming its group in ``tx_group``
+     - Bench case of back-to-back contiguous windows just above the threshold, with the rate printed
+   * - R8
+     - The four L1 nodes supply exactly the root width, so no finite FIFO reaches 4.0 entries a cycle on random
+       lists, and the planned 16 and 32-entry FIFOs miss 3.8
+     - high
+     - FIFO depths set by the project's cycle model for at least 3.8 on random lists, and a second bar of 3.95 on
+       evenly split lists
+     - ``+test=workload`` and ``+test=peak`` against their goals in sign-off
+   * - R9
+     - With one clock gate per storage group, every FIFO and leaf row bit needs a hold mux, about 67,000 cells
+     - high
+     - One clock gate per FIFO row and per leaf row buffer, and ``ROOT_WIDTH`` chosen at the first synthesis
+     - Cell count of the first synthesis in the run records
+   * - R10
+     - M5 and M7 are vertical, so the west edge offers no legal pin layer for the 120 west-end pins
+     - high
+     - West-end pins sit on the north and south edges within the west end
+     - The project's floorplan check of pin sides and layers
+   * - R11
+     - The macros alone draw about 108 mW, so a grid pitched for 3% at 120 mW reads about 3.75% at 150 mW
+     - medium
+     - Strap pitch derived for 3% at 160 mW, checked against the workload's power at the first placement
+     - Sign-off's ir check, and the drop estimate recorded at the first placement
+   * - S1
+     - Windows of 256 and 4 survivors alternate. With one whole window per SRAM, the third window waits about 63
+       cycles for the first to drain, so a pair moves 260 entries in 128 cycles
+     - high
+     - The two window SRAMs form one 128-row ring with rows alternating between them, rows packed across window
+       edges, and a queue of window decisions, so several closed windows can wait
+     - Bench case of alternating 256 and 4-survivor windows with the rate printed
+   * - S2
+     - The sender holds a credit for peer 3 and is halfway through a chunk when ``rst_n`` alone is pulsed. After
+       the reset the core returns two more credits, so the sender holds three for two buffers. A register port reset
+       alone, read literally, also returns credits during live traffic
+     - high
+     - Initial credits follow only the core reset. The sender treats ``rst_n`` as the loss of every credit and open
+       chunk, and the core drops beats until its initial credits have gone out
+     - Bench runs of each reset alone in mid-traffic, with a sender model that keeps its own state through the reset
+   * - S3
+     - A 256-entry chunk sent as 63 full beats and two beats of two entries needs 65 rows of a 64-row SRAM, and the
+       empty lanes of a middle row would be read as entries
+     - high
+     - Every beat of a chunk except its last carries four entries, and a short middle beat is dropped and flagged
+     - Bench protocol-error run with a short middle beat and an illegal ``rx_keep``
+   * - S4
+     - An empty list sent as one beat without a credit lets a sender issue three end-of-list beats for one peer while
+       the block has state for two buffers, so the third is lost and its step never ends
+     - high
+     - An empty list is a zero-entry chunk. It needs a credit and holds a buffer until its leaf reader consumes it
+     - Bench runs with empty lists in consecutive steps while an earlier step waits for another peer
