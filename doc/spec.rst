@@ -104,23 +104,75 @@ Merge tree
 ~~~~~~~~~~
 
 A ``merge_node`` of width W holds two head tuples, A and B, each W entries sorted by key. It fires when both heads
-are valid and its output has room. Firing outputs the lower W entries of the bitonic merge of A and B. The head whose
-last key is smaller reloads from its input, with ties going to A (the lower-numbered input), and the other head takes
-the upper W entries of the merge. The kept head therefore always holds the larger last key, and the next decision
-compares only the new tuple's last key with it. If the reload input has no tuple ready, that head goes empty and the
-node waits. When both heads hold only end markers, the node outputs one tuple of end markers, empties both heads
-and starts on the next step.
+are valid and its output register is free or being taken. Firing outputs the lower W entries of the merge of A and
+B. The head whose last key is smaller reloads from its input, with ties going to A (the lower-numbered input), and
+the other head takes the upper W entries of the merge. The kept head therefore always holds the larger last key, and
+the next decision compares only the new tuple's last key with it. If the reload input has no tuple ready, that head
+goes empty and the node waits.
+
+The merge is computed by rank rather than by a bitonic network. Each entry's place in the merged tuple is its own
+lane plus the number of entries on the other side that sort ahead of it, so all W x W compares run in parallel and the
+merged tuple is one level of selects. At the root this is 13 cells deep against 27 for three compare-exchange stages,
+which did not fit the 941 ps loop. A node of width one needs no head registers, since the entry that it keeps is the
+one its own input still shows, so the L1 nodes merge straight from the leaf readers' output registers.
+
+An end marker is the entry ``{end = 1, index = 0xFFFFFFFF, value = 0}``, used both for padding and for the tuple that
+ends a step. Each side of a node has a finished flag, set when it loads a tuple whose first lane is an end marker, and
+a finished side never reloads. When both heads hold only end markers but one side has not yet taken its all-end
+tuple, the node fires without output. When both sides are finished, it outputs one tuple of end markers, reloads both
+heads and starts on the next step. Equal indices from different peers may leave the tree in either order, since the
+combine's sums do not depend on it.
 
 Within one step, the stream between two levels is a sequence of tuples sorted by key, in which only the last data
 tuple may carry end markers in its upper lanes as padding, followed by exactly one tuple of end markers. Each
-``merge_fifo`` packs its child's W-entry tuples into its parent's 2W-entry tuples and keeps this rule, so it never
-packs entries of two steps into one tuple. It stands at its parent's input, holds the next tuple in a register ahead
-of the pop, and passes a tuple to the parent's head register in the cycle after it was written when it is empty.
-Its room flag is registered. Each FIFO row sits behind its own clock gate.
+``merge_fifo`` stores its child's W-entry tuples, one row a tuple, each row behind its own clock gate, and hands two
+consecutive rows to its parent as one 2W-entry tuple. An all-end child tuple that arrives with a half-filled group
+closes the group with end markers and writes an all-end group in the same cycle, so entries of two steps never share
+a tuple. The FIFO stands at its parent's input and its next tuple is read from its row through a mux steered by a
+registered pointer. Its room flag is registered and keeps one group spare for a closing all-end group, and its count
+and room are computed ahead for both pop outcomes.
+
+The FIFO depths are 24 entries at the L1 outputs and 48 at the L2 outputs. The tree's cycle model (model/) gave a
+mean of 3.87 and a worst seed of 3.815 entries a cycle on random lists at these depths, and the RTL of the tree fed by
+ideal leaves measured 3.874 to 3.918 over ten seeds and 4.000 on evenly interleaved lists. Depths of 32 and 64 gave
+3.904 to 3.942 in the RTL for about 4,200 more flops, which the measured margin does not need.
 
 The two one-cycle loops of the tree are the node decision (compare the two last keys, pop one input, present its
-next tuple) and the merge data path (the merged upper half back into a head register, three compare-exchange stages
-at the root).
+next tuple) and the merge data path (the merged upper half back into a head register).
+
+Leaf-to-root latency
+~~~~~~~~~~~~~~~~~~~~
+
+The first root tuple after idle, with every leaf starting in the same cycle, is loaded into the root output register
+nine clock edges after the leaf SRAM read, so ``root_valid`` is high ten cycles after the cycle of the read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 0
+     - Leaf SRAM read issued
+   * - 1
+     - Read data out of the macro, taken by the leaf output register
+   * - 2
+     - L1 nodes compare the two leaf output registers and fire
+   * - 3
+     - Second L1 entry, written to the L1 FIFO
+   * - 4
+     - Third L1 entry completes a two-entry tuple, which passes through the empty FIFO into the L2 heads
+   * - 5
+     - L2 fires, its reload tuple is not complete yet
+   * - 6
+     - L2 reload head loads
+   * - 7
+     - L2 fires again
+   * - 8
+     - Second L2 tuple completes the root's four-entry tuple, root heads load
+   * - 9
+     - Root fires, its output register loads at the end of the cycle
+   * - 10
+     - ``root_valid`` high
 
 Combine
 ~~~~~~~
