@@ -1,0 +1,41 @@
+# Sardonyx-ARE build, test and sign-off
+
+SHELL := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+PYTHON ?= python3
+VERILATOR ?= verilator
+SIGNOFF_CONFIG = signoff/sardonyx_are.toml
+
+include flow/flow.mk
+
+.PHONY: test ci model-test latency bench early check-floorplan
+
+# Test command of the README, as run by CI
+ci: test place early check-floorplan
+
+test: model-test latency bench
+
+model-test:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+# Leaf-to-root latency of the leaf readers and the tree
+LATENCY_WORK = build/latency
+LATENCY_FILES = rtl/clock_gate.sv rtl/sram_64x256.sv rtl/leaf_reader.sv rtl/merge_node.sv rtl/merge_fifo.sv \
+	rtl/merge_tree.sv tb/models/fakeram7_64x256.sv tb/models/ICGx1_ASAP7_75t_R.sv tb/tree_latency_tb.sv
+
+latency: $(LATENCY_WORK)/Vtree_latency_tb
+	$(LATENCY_WORK)/Vtree_latency_tb | tee $(LATENCY_WORK)/latency.log
+	tail -n 1 $(LATENCY_WORK)/latency.log | grep -qx 'BENCH PASS'
+
+$(LATENCY_WORK)/Vtree_latency_tb: $(LATENCY_FILES)
+	$(VERILATOR) --binary --timing -Wno-fatal -j 4 --top-module tree_latency_tb -Mdir $(LATENCY_WORK) $(LATENCY_FILES)
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb
+
+check-floorplan: place
+	openroad -exit -no_init -python scripts/check_floorplan.py $(FLOW_RESULTS)/3_place.odb
