@@ -63,7 +63,7 @@
       "+test=peak",
       "+test=reset_core_alone",
       "+test=reset_mgmt_alone",
-      "+test=reset_both_random_start",
+      "+test=reset_both_random_start +verilator+rand+reset+2 +verilator+seed+5",
       "+test=registers",
       "+test=protocol_errors",
       "+test=index_edges",

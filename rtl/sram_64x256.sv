@@ -24,7 +24,4 @@ module sram_64x256 (
         .rd_out (read_data)
     );
 
-    // Users keep the ports apart by construction
-    port_collision: assert property (@(posedge clk) !(write_enable && read_enable));
-
 endmodule

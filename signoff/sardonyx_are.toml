@@ -27,3 +27,26 @@ reason = "scan flops are swapped in and stitched by the flow after synthesis"
 
 [power]
 mode = "func"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mgmt_port.request_level", "u_core_registers.answer_level"]
+reason = "four-phase request and acknowledge levels between the register port and the core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mgmt_port.request_write", "u_mgmt_port.request_register", "u_mgmt_port.request_data"]
+gated_by = ["u_core_registers.u_request_sync"]
+reason = "request held by the register port until the acknowledge returns, captured after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_registers.answer_data"]
+gated_by = ["u_mgmt_port.u_answer_sync"]
+reason = "answer held by the core until the request falls, captured after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "mgmt_rst_n"]
+reason = "asynchronous resets, released through reset synchronizers"

@@ -9,8 +9,8 @@ module sardonyx_are_tb;
   // Pins
   logic         clk = 1'b0;
   logic         mgmt_clk = 1'b0;
-  logic         rst_n = 1'b0;
-  logic         mgmt_rst_n = 1'b0;
+  logic         rst_n = 1'b1;
+  logic         mgmt_rst_n = 1'b1;
   logic         scan_en = 1'b0;
   logic [15:0]  scan_in = '0;
   wire  [15:0]  scan_out;

@@ -1,0 +1,85 @@
+# Power grid, M1 and M2 follow-pins tied to an M8 and M9 mesh
+
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
+set core_width [expr {[$core dx] / $dbu}]
+set core_height [expr {[$core dy] / $dbu}]
+
+# Strap pitch
+# The block is held to the drop limit at no less than PDN_POWER_MW at 0.7 V. We take the M9
+# straps as fed only at their ends on the two long edges, each carrying the current of its
+# share of the width, and give them two thirds of the limit. The rails and stacked vias take
+# well under the rest (printed below). M9 is 0.401 ohm a square.
+set supply 0.7
+set current [expr {$::env(PDN_POWER_MW) * 1e-3 / $supply}]
+set limit [expr {$::env(PDN_DROP_PCT) / 100.0 * $supply}]
+set strap_width $::env(PDN_STRAP_WIDTH)
+set strap_sheet 0.401
+set strap_share [expr {2.0 / 3.0 * $limit}]
+set pitch_max [expr {$strap_share * 8.0 * $strap_width * $core_width / ($strap_sheet * $current * $core_height)}]
+set pitch [expr {floor($pitch_max / 0.54) * 0.54}]
+set strap_drop [expr {$strap_sheet / $strap_width * $current * $pitch / $core_width * $core_height / 8.0}]
+
+# Rails are M1 and M2 follow-pins in parallel (1.268 and 0.832 ohm a square, 18 nm wide), fed
+# from both ends by stacks one pitch apart. Cells draw what the macros leave, 6 mW each.
+set macro_count 0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        incr macro_count
+        set macro_area [expr {$macro_area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / $dbu / $dbu}]
+    }
+}
+set cell_current [expr {max(0.0, $::env(PDN_POWER_MW) - 6.0 * $macro_count) * 1e-3 / $supply}]
+set rail_ohms [expr {1.0 / (0.018 / 1.268 + 0.018 / 0.832)}]
+set rail_current [expr {$cell_current / ($core_width * $core_height - $macro_area) * 0.54}]
+set rail_drop [expr {$rail_ohms * $rail_current * $pitch * $pitch / 8.0}]
+set stack_drop [expr {$rail_current * $pitch * (17.2 * 3 + 11.8 * 2 + 8.2 * 2 + 6.3) / 2.0}]
+
+puts "Grid derivation"
+puts [format "  %.0f mW at %.2f V is %.0f mA, limit %.0f%% = %.1f mV a rail" \
+    $::env(PDN_POWER_MW) $supply [expr {$current * 1e3}] $::env(PDN_DROP_PCT) [expr {$limit * 1e3}]]
+puts [format "  M9 straps %.2f um wide over %.1f um, fed at both ends: pitch at most %.2f um, taken %.2f um" \
+    $strap_width $core_height $pitch_max $pitch]
+puts [format "  drop: straps %.1f mV, rails %.2f mV, stacks %.2f mV" \
+    [expr {$strap_drop * 1e3}] [expr {$rail_drop * 1e3}] [expr {$stack_drop * 1e3}]]
+
+# Supplies
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# Stacked vias from the rails are held to two cuts across, so that the vertical signal layers
+# keep their tracks under each strap. Cut pitches keep V6 and V8 spacing legal.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $pitch -offset [expr {$pitch / 4}] \
+    -spacing [expr {$pitch / 2 - $strap_width}] -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch {0.114 0.114}
+
+# M8 mesh
+# pdngen looks for the rails' connection on the next layer of their own grid and gives up on
+# M8, which runs parallel to them. The M8 straps therefore form a grid of their own that joins
+# the M9 straps.
+define_pdn_grid -name mesh -voltage_domains CORE
+add_pdn_stripe -grid mesh -layer M8 -width $strap_width -pitch $pitch -offset [expr {$pitch / 4}] \
+    -spacing [expr {$pitch / 2 - $strap_width}]
+add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Macro pins
+# The SRAMs' M4 supply stripes join the M9 straps that cross them.
+set macro_masters {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [$master getName] ni $macro_masters} {
+        lappend macro_masters [$master getName]
+    }
+}
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
+    -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+add_pdn_connect -grid macros -layers {M4 M9} -max_columns 4 -cut_pitch {0.114 0.114}
