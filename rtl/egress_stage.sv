@@ -91,13 +91,22 @@ module egress_stage (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (pin_load) begin
-            tx_data <= skid_valid ? skid_data : beat_data;
-            tx_group <= skid_valid ? skid_group : beat_group;
-            pin_dense_done <= skid_valid ? skid_dense_done : beat_dense_done;
-            pin_sparse_done <= skid_valid ? skid_sparse_done : beat_sparse_done;
-        end
+    // Wide pin registers behind a clock gate
+    // tx_ready arrives late in the cycle, so it drives one gate enable instead of a hold mux on every bit.
+    logic pin_clock;
+
+    clock_gate u_pin_gate (
+        .clk      (clk),
+        .enable   (pin_load),
+        .scan_en  (scan_en),
+        .gated_clk(pin_clock)
+    );
+
+    always_ff @(posedge pin_clock) begin
+        tx_data <= skid_valid ? skid_data : beat_data;
+        tx_group <= skid_valid ? skid_group : beat_group;
+        pin_dense_done <= skid_valid ? skid_dense_done : beat_dense_done;
+        pin_sparse_done <= skid_valid ? skid_sparse_done : beat_sparse_done;
     end
 
     assign beat_room = ~skid_valid;

@@ -1,16 +1,20 @@
-// Leaf reader of one peer's pair of chunk buffers
-// Landed chunks are read in buffer order 0, 1, 0, 1, one SRAM row at a time into two row slots that each sit behind
-// a clock gate. The output register offers one entry a cycle and takes the first entry of a row straight from the
-// SRAM read data, so it is loaded the cycle after the read. A chunk's buffer is freed once its last row is read,
-// and the last row of a chunk with eol is followed by one end marker.
-module leaf_reader (
+// Leaf reader of one peer's pair of chunk SRAMs
+// The two SRAMs hold one ring of 128 rows and each chunk starts on the row after the previous one, so a short chunk
+// takes only the rows it needs. Landed chunks wait in a queue of three, their rows are read in order into two row
+// slots behind clock gates, and the output register offers one entry a cycle. A credit goes back whenever 64 rows
+// are free beyond those already promised, and the last row of a chunk with eol is followed by one end marker.
+module leaf_reader #(
+    parameter bit INTERLEAVE = 1'b0
+) (
     input  logic         clk,
     input  logic         rst_n,
     input  logic         scan_en,
     input  logic         chunk_valid,
     input  logic         chunk_buffer,
+    input  logic [5:0]   chunk_row,
     input  logic [8:0]   chunk_count,
     input  logic         chunk_eol,
+    input  logic [1:0]   write_active,
     output logic [1:0]   read_enable,
     output logic [5:0]   read_address,
     input  logic [255:0] read_data0,
@@ -24,17 +28,28 @@ module leaf_reader (
 
     localparam logic [64:0] END_ENTRY = {1'b1, 32'hFFFF_FFFF, 32'h0};
 
-    logic [1:0]   chunk_held;
-    logic [8:0]   chunk_entries [2];
-    logic [1:0]   chunk_end;
-    logic         read_buffer;
-    logic [5:0]   read_row;
-    logic [8:0]   entries_left;
-    logic         last_row;
-    logic         row_needed;
-    logic         advance;
-    logic         opens_slot;
+    // Landed chunk
+    // With INTERLEAVE set, ring row r sits in SRAM r[0] at address r[6:1], so the run writer streaming a chunk
+    // alternates SRAMs and holds up a read for one cycle at most. Otherwise row r sits in SRAM r[6] at address
+    // r[5:0] and a chunk that starts a buffer lies wholly in it.
+    logic [6:0] land_start;
+    logic [6:0] land_rows;
+    logic [2:0] land_lanes;
 
+    assign land_start = INTERLEAVE ? {chunk_row, chunk_buffer} : {chunk_buffer, chunk_row};
+    assign land_rows = 7'((chunk_count + 9'd3) >> 2);
+    assign land_lanes = chunk_count[1:0] == 2'd0 ? {chunk_count != 9'd0, 2'b00} : {1'b0, chunk_count[1:0]};
+
+    // Chunk queue, head in entry 0
+    logic [1:0] queue_count;
+    logic [6:0] queue_start [3];
+    logic [6:0] queue_end [3];
+    logic [2:0] queue_lanes [3];
+    logic [2:0] queue_eol;
+    logic       head_valid;
+    logic [1:0] push_entry;
+
+    // Row slots
     logic [1:0]   slot_valid;
     logic [1:0]   slot_loading;
     logic         load_source;
@@ -53,45 +68,91 @@ module leaf_reader (
     logic         take;
 
     // Read side
-    assign entries_left = chunk_entries[read_buffer];
-    assign last_row = entries_left <= 9'd4;
-    assign row_needed = entries_left != '0;
-    assign advance = chunk_held[read_buffer] & !slot_valid[fill_slot];
-    assign opens_slot = advance & (row_needed | chunk_end[read_buffer]);
-    assign read_enable[0] = advance & row_needed & !read_buffer;
-    assign read_enable[1] = advance & row_needed & read_buffer;
-    assign read_address = read_row;
+    logic [6:0] ring_row;
+    logic       row_buffer;
+    logic       row_needed;
+    logic       last_row;
+    logic       advance;
+    logic       opens_slot;
+    logic       finishes;
+    logic       row_read;
+
+    assign head_valid = queue_count != 2'd0;
+    assign row_buffer = INTERLEAVE ? ring_row[0] : ring_row[6];
+    assign row_needed = queue_start[0] != queue_end[0];
+    assign last_row = ring_row + 7'd1 == queue_end[0];
+
+    // The run writer has the port of an SRAM that it writes, so a read of that SRAM waits
+    assign advance = head_valid & !slot_valid[fill_slot] & !(row_needed & write_active[row_buffer]);
+    assign opens_slot = advance & (row_needed | queue_eol[0]);
+    assign finishes = advance & (!row_needed | last_row);
+    assign row_read = advance & row_needed;
+    assign read_enable[0] = row_read & !row_buffer;
+    assign read_enable[1] = row_read & row_buffer;
+    assign read_address = INTERLEAVE ? ring_row[6:1] : ring_row[5:0];
+
+    // Next row to read, loaded with a chunk's first row when the chunk comes to the head of the queue
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            ring_row <= 7'd0;
+        end else if (finishes && queue_count > 2'd1) begin
+            ring_row <= queue_start[1];
+        end else if (chunk_valid && (queue_count == 2'd0 || (finishes && queue_count == 2'd1))) begin
+            ring_row <= land_start;
+        end else if (row_read) begin
+            ring_row <= ring_row + 7'd1;
+        end
+    end
+
+    // Queue update
+    assign push_entry = queue_count - 2'(finishes);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            chunk_held <= '0;
-            read_buffer <= 1'b0;
-            read_row <= '0;
-            buffer_free <= 1'b0;
+            queue_count <= 2'd0;
         end else begin
-            buffer_free <= advance & last_row;
-            if (advance) begin
-                if (last_row) begin
-                    chunk_held[read_buffer] <= 1'b0;
-                    read_buffer <= !read_buffer;
-                    read_row <= '0;
-                end else begin
-                    read_row <= read_row + 1'b1;
-                end
-            end
-            if (chunk_valid) begin
-                chunk_held[chunk_buffer] <= 1'b1;
+            queue_count <= queue_count - 2'(finishes) + 2'(chunk_valid);
+        end
+    end
+
+    for (genvar q = 0; q < 3; q++) begin : g_queue
+        localparam int BEHIND = q < 2 ? q + 1 : q;
+
+        always_ff @(posedge clk) begin
+            if (chunk_valid && push_entry == 2'(q)) begin
+                queue_start[q] <= land_start;
+                queue_end[q] <= land_start + land_rows;
+                queue_lanes[q] <= land_lanes;
+                queue_eol[q] <= chunk_eol;
+            end else if (finishes) begin
+                queue_start[q] <= queue_start[BEHIND];
+                queue_end[q] <= queue_end[BEHIND];
+                queue_lanes[q] <= queue_lanes[BEHIND];
+                queue_eol[q] <= queue_eol[BEHIND];
             end
         end
     end
 
+    // Credits
+    // Free rows leave out the 64 promised to each credit still out. A landed chunk returns the rows of its promise
+    // that it did not fill, and a credit also needs a queue entry for its chunk, so the queue never overflows and
+    // the peer never holds more than two credits. Both credits of the initial return are promised from reset.
+    logic [7:0] free_rows;
+    logic [1:0] promised;
+    logic       credit;
+
+    assign credit = free_rows >= 8'd64 && 3'(queue_count) + 3'(promised) < 3'd3;
+
     always_ff @(posedge clk) begin
-        if (advance & !last_row) begin
-            chunk_entries[read_buffer] <= entries_left - 9'd4;
-        end
-        if (chunk_valid) begin
-            chunk_entries[chunk_buffer] <= chunk_count;
-            chunk_end[chunk_buffer] <= chunk_eol;
+        if (!rst_n) begin
+            free_rows <= 8'd0;
+            promised <= 2'd2;
+            buffer_free <= 1'b0;
+        end else begin
+            free_rows <= free_rows + 8'(row_read) + (chunk_valid ? 8'd64 - 8'(land_rows) : 8'd0)
+                         - (credit ? 8'd64 : 8'd0);
+            promised <= promised + 2'(credit) - 2'(chunk_valid);
+            buffer_free <= credit;
         end
     end
 
@@ -123,20 +184,20 @@ module leaf_reader (
     end
 
     always_ff @(posedge clk) begin
-        load_source <= read_buffer;
+        load_source <= row_buffer;
         if (opens_slot) begin
-            slot_count[fill_slot] <= last_row ? entries_left[2:0] : 3'd4;
-            slot_end[fill_slot] <= chunk_end[read_buffer] & last_row;
+            slot_count[fill_slot] <= row_needed && !last_row ? 3'd4 : queue_lanes[0];
+            slot_end[fill_slot] <= queue_eol[0] & finishes;
         end
     end
 
     // Row registers
-    // At most one slot loads in a cycle, from the buffer read in the cycle before.
+    // At most one slot loads in a cycle, from the SRAM read in the cycle before.
     assign load_row = load_source ? read_data1 : read_data0;
 
     for (genvar s = 0; s < 2; s++) begin : g_slot
         logic         slot_clock;
-        logic [255:0] row;
+        logic [255:0] slot_data;
 
         clock_gate u_row_gate (
             .clk      (clk),
@@ -146,10 +207,10 @@ module leaf_reader (
         );
 
         always_ff @(posedge slot_clock) begin
-            row <= load_row;
+            slot_data <= load_row;
         end
 
-        assign slot_row[s] = row;
+        assign slot_row[s] = slot_data;
     end
 
     // Drain side
@@ -175,6 +236,6 @@ module leaf_reader (
         end
     end
 
-    assign busy = (|chunk_held) | (|slot_valid) | leaf_valid | buffer_free;
+    assign busy = head_valid | (|slot_valid) | leaf_valid | buffer_free | credit;
 
 endmodule

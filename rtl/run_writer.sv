@@ -1,7 +1,8 @@
 // Each checked beat is copied into a band register above the channel of its peer, and from there into the channel's
-// write register, which drives one row write into one of the channel's four leaf SRAMs. The channel keeps each of
-// its two peers' fill buffer and entry count. The last beat of a chunk hands the buffer to the leaf reader in the
-// same cycle as its row write, and a chunk without entries is handed over without any write.
+// write register, which drives one row write into one of the channel's four leaf SRAMs. A peer's two SRAMs hold one
+// ring of 128 rows, ring row r in SRAM r[0] at address r[6:1], and each chunk starts on the row after the previous
+// one. The last beat of a chunk hands the chunk's first row and count to the leaf reader in the same cycle as its
+// row write, and a chunk without entries is handed over without any write.
 module run_writer (
     input  logic          clk,
     input  logic          rst_n,
@@ -19,6 +20,7 @@ module run_writer (
 
     output logic [7:0]    chunk_valid,
     output logic [7:0]    chunk_buffer,
+    output logic [47:0]   chunk_row,
     output logic [71:0]   chunk_count,
     output logic [7:0]    chunk_eol,
     output logic          busy
@@ -53,14 +55,15 @@ module run_writer (
         end
 
         // Fill state of peers 2c and 2c+1
-        logic [1:0] fill_buffer;
+        logic [6:0] fill_row [2];
+        logic [6:0] first_row [2];
         logic [8:0] fill_entries [2];
-        logic       current_buffer;
+        logic [6:0] current_row;
         logic [8:0] current_entries;
         logic [8:0] next_entries;
         logic       row_write;
 
-        assign current_buffer = fill_buffer[band_side];
+        assign current_row = fill_row[band_side];
         assign current_entries = fill_entries[band_side];
         assign next_entries = current_entries + 9'(band_count);
         assign row_write = band_valid && band_count != 3'd0;
@@ -68,15 +71,17 @@ module run_writer (
         for (genvar s = 0; s < 2; s++) begin : side
             always_ff @(posedge clk) begin
                 if (!rst_n) begin
-                    fill_buffer[s] <= 1'b0;
+                    fill_row[s] <= 7'd0;
                     fill_entries[s] <= 9'd0;
                 end else if (band_valid && band_side == 1'(s)) begin
-                    if (band_last) begin
-                        fill_buffer[s] <= !fill_buffer[s];
-                        fill_entries[s] <= 9'd0;
-                    end else begin
-                        fill_entries[s] <= next_entries;
-                    end
+                    fill_row[s] <= fill_row[s] + 7'(row_write);
+                    fill_entries[s] <= band_last ? 9'd0 : next_entries;
+                end
+            end
+
+            always_ff @(posedge clk) begin
+                if (band_valid && band_side == 1'(s) && current_entries == 9'd0) begin
+                    first_row[s] <= fill_row[s];
                 end
             end
         end
@@ -87,29 +92,30 @@ module run_writer (
                 leaf_write_enable[4*c +: 4] <= 4'd0;
                 chunk_valid[2*c +: 2] <= 2'd0;
             end else begin
-                leaf_write_enable[4*c +: 4] <= row_write ? 4'd1 << {band_side, current_buffer} : 4'd0;
+                leaf_write_enable[4*c +: 4] <= row_write ? 4'd1 << {band_side, current_row[0]} : 4'd0;
                 chunk_valid[2*c] <= band_valid && band_last && !band_side;
                 chunk_valid[2*c+1] <= band_valid && band_last && band_side;
             end
         end
 
         (* keep *) always_ff @(posedge clk) begin
-            leaf_write_address[6*c +: 6] <= current_entries[7:2];
+            leaf_write_address[6*c +: 6] <= current_row[6:1];
             leaf_write_data[256*c +: 256] <= band_data;
         end
 
         // Handover fields, shared by the channel's two leaf readers and read only with chunk_valid
-        logic       handover_buffer;
+        logic [6:0] handover_row;
         logic [8:0] handover_count;
         logic       handover_eol;
 
         always_ff @(posedge clk) begin
-            handover_buffer <= current_buffer;
+            handover_row <= current_entries == 9'd0 ? current_row : first_row[band_side];
             handover_count <= next_entries;
             handover_eol <= band_eol;
         end
 
-        assign chunk_buffer[2*c +: 2] = {2{handover_buffer}};
+        assign chunk_buffer[2*c +: 2] = {2{handover_row[0]}};
+        assign chunk_row[12*c +: 12] = {2{handover_row[6:1]}};
         assign chunk_count[18*c +: 18] = {2{handover_count}};
         assign chunk_eol[2*c +: 2] = {2{handover_eol}};
 

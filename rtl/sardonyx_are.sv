@@ -268,6 +268,7 @@ module sardonyx_are #(
     logic [1023:0] leaf_write_data;
     logic [7:0]    chunk_valid;
     logic [7:0]    chunk_buffer;
+    logic [47:0]   chunk_row;
     logic [71:0]   chunk_count;
     logic [7:0]    chunk_eol;
     logic          writer_busy;
@@ -286,6 +287,7 @@ module sardonyx_are #(
         .leaf_write_data   (leaf_write_data),
         .chunk_valid       (chunk_valid),
         .chunk_buffer      (chunk_buffer),
+        .chunk_row         (chunk_row),
         .chunk_count       (chunk_count),
         .chunk_eol         (chunk_eol),
         .busy              (writer_busy)
@@ -462,14 +464,18 @@ module sardonyx_are #(
     logic [7:0]   leaf_pop;
     logic [7:0]   leaf_busy;
 
-    leaf_reader u_leaf_reader_p0 (
+    leaf_reader #(
+        .INTERLEAVE(1'b1)
+    ) u_leaf_reader_p0 (
         .clk         (clk),
         .rst_n       (leaf_reset_n[0]),
         .scan_en     (scan_en),
         .chunk_valid (chunk_valid[0]),
         .chunk_buffer(chunk_buffer[0]),
+        .chunk_row   (chunk_row[0 +: 6]),
         .chunk_count (chunk_count[0 +: 9]),
         .chunk_eol   (chunk_eol[0]),
+        .write_active(leaf_write_enable[0 +: 2]),
         .read_enable (leaf_read_enable[0 +: 2]),
         .read_address(leaf_read_address[0 +: 6]),
         .read_data0  (leaf_read_data[0 +: 256]),
@@ -481,14 +487,18 @@ module sardonyx_are #(
         .busy        (leaf_busy[0])
     );
 
-    leaf_reader u_leaf_reader_p1 (
+    leaf_reader #(
+        .INTERLEAVE(1'b1)
+    ) u_leaf_reader_p1 (
         .clk         (clk),
         .rst_n       (leaf_reset_n[1]),
         .scan_en     (scan_en),
         .chunk_valid (chunk_valid[1]),
         .chunk_buffer(chunk_buffer[1]),
+        .chunk_row   (chunk_row[6 +: 6]),
         .chunk_count (chunk_count[9 +: 9]),
         .chunk_eol   (chunk_eol[1]),
+        .write_active(leaf_write_enable[2 +: 2]),
         .read_enable (leaf_read_enable[2 +: 2]),
         .read_address(leaf_read_address[6 +: 6]),
         .read_data0  (leaf_read_data[512 +: 256]),
@@ -500,14 +510,18 @@ module sardonyx_are #(
         .busy        (leaf_busy[1])
     );
 
-    leaf_reader u_leaf_reader_p2 (
+    leaf_reader #(
+        .INTERLEAVE(1'b1)
+    ) u_leaf_reader_p2 (
         .clk         (clk),
         .rst_n       (leaf_reset_n[2]),
         .scan_en     (scan_en),
         .chunk_valid (chunk_valid[2]),
         .chunk_buffer(chunk_buffer[2]),
+        .chunk_row   (chunk_row[12 +: 6]),
         .chunk_count (chunk_count[18 +: 9]),
         .chunk_eol   (chunk_eol[2]),
+        .write_active(leaf_write_enable[4 +: 2]),
         .read_enable (leaf_read_enable[4 +: 2]),
         .read_address(leaf_read_address[12 +: 6]),
         .read_data0  (leaf_read_data[1024 +: 256]),
@@ -519,14 +533,18 @@ module sardonyx_are #(
         .busy        (leaf_busy[2])
     );
 
-    leaf_reader u_leaf_reader_p3 (
+    leaf_reader #(
+        .INTERLEAVE(1'b1)
+    ) u_leaf_reader_p3 (
         .clk         (clk),
         .rst_n       (leaf_reset_n[3]),
         .scan_en     (scan_en),
         .chunk_valid (chunk_valid[3]),
         .chunk_buffer(chunk_buffer[3]),
+        .chunk_row   (chunk_row[18 +: 6]),
         .chunk_count (chunk_count[27 +: 9]),
         .chunk_eol   (chunk_eol[3]),
+        .write_active(leaf_write_enable[6 +: 2]),
         .read_enable (leaf_read_enable[6 +: 2]),
         .read_address(leaf_read_address[18 +: 6]),
         .read_data0  (leaf_read_data[1536 +: 256]),
@@ -538,14 +556,18 @@ module sardonyx_are #(
         .busy        (leaf_busy[3])
     );
 
-    leaf_reader u_leaf_reader_p4 (
+    leaf_reader #(
+        .INTERLEAVE(1'b1)
+    ) u_leaf_reader_p4 (
         .clk         (clk),
         .rst_n       (leaf_reset_n[4]),
         .scan_en     (scan_en),
         .chunk_valid (chunk_valid[4]),
         .chunk_buffer(chunk_buffer[4]),
+        .chunk_row   (chunk_row[24 +: 6]),
         .chunk_count (chunk_count[36 +: 9]),
         .chunk_eol   (chunk_eol[4]),
+        .write_active(leaf_write_enable[8 +: 2]),
         .read_enable (leaf_read_enable[8 +: 2]),
         .read_address(leaf_read_address[24 +: 6]),
         .read_data0  (leaf_read_data[2048 +: 256]),
@@ -557,14 +579,18 @@ module sardonyx_are #(
         .busy        (leaf_busy[4])
     );
 
-    leaf_reader u_leaf_reader_p5 (
+    leaf_reader #(
+        .INTERLEAVE(1'b1)
+    ) u_leaf_reader_p5 (
         .clk         (clk),
         .rst_n       (leaf_reset_n[5]),
         .scan_en     (scan_en),
         .chunk_valid (chunk_valid[5]),
         .chunk_buffer(chunk_buffer[5]),
+        .chunk_row   (chunk_row[30 +: 6]),
         .chunk_count (chunk_count[45 +: 9]),
         .chunk_eol   (chunk_eol[5]),
+        .write_active(leaf_write_enable[10 +: 2]),
         .read_enable (leaf_read_enable[10 +: 2]),
         .read_address(leaf_read_address[30 +: 6]),
         .read_data0  (leaf_read_data[2560 +: 256]),
@@ -576,14 +602,18 @@ module sardonyx_are #(
         .busy        (leaf_busy[5])
     );
 
-    leaf_reader u_leaf_reader_p6 (
+    leaf_reader #(
+        .INTERLEAVE(1'b1)
+    ) u_leaf_reader_p6 (
         .clk         (clk),
         .rst_n       (leaf_reset_n[6]),
         .scan_en     (scan_en),
         .chunk_valid (chunk_valid[6]),
         .chunk_buffer(chunk_buffer[6]),
+        .chunk_row   (chunk_row[36 +: 6]),
         .chunk_count (chunk_count[54 +: 9]),
         .chunk_eol   (chunk_eol[6]),
+        .write_active(leaf_write_enable[12 +: 2]),
         .read_enable (leaf_read_enable[12 +: 2]),
         .read_address(leaf_read_address[36 +: 6]),
         .read_data0  (leaf_read_data[3072 +: 256]),
@@ -595,14 +625,18 @@ module sardonyx_are #(
         .busy        (leaf_busy[6])
     );
 
-    leaf_reader u_leaf_reader_p7 (
+    leaf_reader #(
+        .INTERLEAVE(1'b1)
+    ) u_leaf_reader_p7 (
         .clk         (clk),
         .rst_n       (leaf_reset_n[7]),
         .scan_en     (scan_en),
         .chunk_valid (chunk_valid[7]),
         .chunk_buffer(chunk_buffer[7]),
+        .chunk_row   (chunk_row[42 +: 6]),
         .chunk_count (chunk_count[63 +: 9]),
         .chunk_eol   (chunk_eol[7]),
+        .write_active(leaf_write_enable[14 +: 2]),
         .read_enable (leaf_read_enable[14 +: 2]),
         .read_address(leaf_read_address[42 +: 6]),
         .read_data0  (leaf_read_data[3584 +: 256]),
@@ -734,7 +768,7 @@ module sardonyx_are #(
     // Engine idle for STATUS
     assign engine_idle = !(ingress_busy || writer_busy || (|leaf_busy) || tree_busy || combine_busy || formatter_busy);
 
-    // Leaf SRAM ports never meet, since a buffer is either being filled or being read
+    // Leaf SRAM ports never meet, since a leaf reader holds its read while the run writer writes that SRAM
     for (genvar buffer = 0; buffer < 16; buffer++) begin : gen_leaf_port_check
         // The simulator evaluates clocked assertions once at time zero, before any reset has acted,
         // so the checks start after it.

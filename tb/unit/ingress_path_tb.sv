@@ -68,6 +68,7 @@ module ingress_path_tb;
     logic [1023:0] leaf_write_data;
     logic [7:0]    chunk_valid;
     logic [7:0]    chunk_buffer;
+    logic [47:0]   chunk_row;
     logic [71:0]   chunk_count;
     logic [7:0]    chunk_eol;
     logic          writer_busy;
@@ -86,6 +87,7 @@ module ingress_path_tb;
         .leaf_write_data   (leaf_write_data),
         .chunk_valid       (chunk_valid),
         .chunk_buffer      (chunk_buffer),
+        .chunk_row         (chunk_row),
         .chunk_count       (chunk_count),
         .chunk_eol         (chunk_eol),
         .busy              (writer_busy)
@@ -315,18 +317,21 @@ module ingress_path_tb;
         end
     endtask
 
-    // Reader model of each peer: takes chunks in handover order, reads their rows, frees the buffer
+    // Reader model of each peer: takes chunks in handover order, reads their rows, returns a credit. A peer's two
+    // SRAMs hold a ring of 128 rows, ring row r in SRAM r mod 2 at address r / 2, and each chunk starts on the row
+    // after the previous one. A read waits while the run writer writes that SRAM.
     int          reader_phase [8];
     int          reader_row [8];
     int          reader_rows [8];
     int          reader_wait [8];
-    bit          reader_buffer [8];
-    bit          expected_buffer [8];
+    int          reader_start [8];
+    int          expected_start [8];
     chunk_t      reader_chunk [8];
     chunk_t      handed [8][$];
-    bit          handed_buffer [8][$];
+    int          handed_start [8][$];
     bit          row_pending [8];
     int          row_pending_index [8];
+    int          row_pending_buffer [8];
 
     // Per-cycle checks, reader model and sender, in this order at each falling edge
     int beats_sent = 0;
@@ -350,7 +355,7 @@ module ingress_path_tb;
             plan_index[p] = p == 0 ? 32'd0 : $urandom();
             plan_at_top[p] = 1'b0;
             reader_phase[p] = 0;
-            expected_buffer[p] = 1'b0;
+            expected_start[p] = 0;
             read_address[p] = '0;
             row_pending[p] = 1'b0;
         end
@@ -408,7 +413,7 @@ module ingress_path_tb;
                 // Row read in the previous cycle
                 if (row_pending[p]) begin
                     logic [255:0] row;
-                    row = read_data[2*p + int'(reader_buffer[p])];
+                    row = read_data[2*p + row_pending_buffer[p]];
                     for (int e = 0; e < 4; e++) begin
                         int position;
                         position = 4 * row_pending_index[p] + e;
@@ -434,32 +439,36 @@ module ingress_path_tb;
                             fail($sformatf("peer %0d chunk count %0d eol %0d, expected %0d and %0d", p,
                                            chunk_count[9*p +: 9], chunk_eol[p], want.count, want.eol));
                         end
-                        if (chunk_buffer[p] != expected_buffer[p]) begin
-                            fail($sformatf("peer %0d chunk in buffer %0d", p, chunk_buffer[p]));
+                        if (2 * int'(chunk_row[6*p +: 6]) + int'(chunk_buffer[p]) != expected_start[p]) begin
+                            fail($sformatf("peer %0d chunk starts at ring row %0d, expected %0d", p,
+                                           2 * int'(chunk_row[6*p +: 6]) + int'(chunk_buffer[p]), expected_start[p]));
                         end
-                        expected_buffer[p] = !expected_buffer[p];
                         handed[p].push_back(want);
-                        handed_buffer[p].push_back(chunk_buffer[p]);
+                        handed_start[p].push_back(expected_start[p]);
+                        expected_start[p] = (expected_start[p] + (want.count + 3) / 4) % 128;
                         chunks_checked++;
                     end
                 end
 
-                // Phases: 0 idle, 1 reading rows then waiting to free the buffer
+                // Phases: 0 idle, 1 reading rows then waiting to return the credit
                 if (reader_phase[p] == 0) begin
                     if (handed[p].size() > 0 && !chunk_valid[p]) begin
                         reader_chunk[p] = handed[p].pop_front();
-                        reader_buffer[p] = handed_buffer[p].pop_front();
+                        reader_start[p] = handed_start[p].pop_front();
                         reader_rows[p] = (reader_chunk[p].count + 3) / 4;
                         reader_row[p] = 0;
                         reader_wait[p] = $urandom_range(0, 30);
                         reader_phase[p] = 1;
                     end
                 end else if (reader_row[p] < reader_rows[p]) begin
-                    if ($urandom_range(3) != 0) begin
-                        read_enable[2*p + int'(reader_buffer[p])] = 1'b1;
-                        read_address[p] = 6'(reader_row[p]);
+                    int ring_row;
+                    ring_row = (reader_start[p] + reader_row[p]) % 128;
+                    if ($urandom_range(3) != 0 && !leaf_write_enable[2*p + ring_row % 2]) begin
+                        read_enable[2*p + ring_row % 2] = 1'b1;
+                        read_address[p] = 6'(ring_row / 2);
                         row_pending[p] = 1'b1;
                         row_pending_index[p] = reader_row[p];
+                        row_pending_buffer[p] = ring_row % 2;
                         reader_row[p]++;
                     end
                 end else if (reader_wait[p] > 0) begin

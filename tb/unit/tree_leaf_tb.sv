@@ -14,6 +14,7 @@ module tree_leaf_tb;
     logic [5:0]               read_address [8];
     logic [7:0]               chunk_valid;
     logic [7:0]               chunk_buffer;
+    logic [5:0]               chunk_row [8];
     logic [8:0]               chunk_count [8];
     logic [7:0]               chunk_eol;
     logic [7:0]               buffer_free;
@@ -41,14 +42,18 @@ module tree_leaf_tb;
             );
         end
 
-        leaf_reader u_leaf (
+        leaf_reader #(
+            .INTERLEAVE(1'b1)
+        ) u_leaf (
             .clk         (clk),
             .rst_n       (rst_n),
             .scan_en     (1'b0),
             .chunk_valid (chunk_valid[p]),
             .chunk_buffer(chunk_buffer[p]),
+            .chunk_row   (chunk_row[p]),
             .chunk_count (chunk_count[p]),
             .chunk_eol   (chunk_eol[p]),
+            .write_active(write_enable[2*p +: 2]),
             .read_enable (read_enable[2*p +: 2]),
             .read_address(read_address[p]),
             .read_data0  (read_data[2*p]),
@@ -145,20 +150,29 @@ module tree_leaf_tb;
         steps++;
     endtask
 
-    // Run writer model: fills buffers 0, 1, 0, 1 a row a cycle, hands each chunk over, counts free pulses
-    // With start_together set, a peer writes both buffers first and hands them over from one common cycle.
+    // Run writer model: writes each chunk a row a cycle from the row after the previous chunk, ring row r in SRAM
+    // r mod 2 at address r / 2, and starts a chunk only with a credit, two at reset and one for each free pulse.
+    // With start_together set, a peer writes two chunks first and hands them over from one common cycle.
     for (genvar p = 0; p < 8; p++) begin : g_writer
-        int next_buffer;
+        int fill_row;
+        int credits;
 
         always @(posedge clk) begin
             if (buffer_free[p]) begin
                 buffers_freed[p]++;
+                credits++;
+                if (credits > 2) begin
+                    $display("ERROR cycle %0d: peer %0d holds %0d credits", cycle, p, credits);
+                    errors++;
+                end
             end
         end
 
-        task automatic write_chunk(output int size, output logic eol);
+        task automatic write_chunk(output int size, output logic eol, output int start);
             size = chunk_sizes[p].pop_front();
             eol = chunk_last[p].pop_front();
+            start = fill_row;
+            credits--;
             for (int row = 0; row < (size + 3) / 4; row++) begin
                 logic [255:0] data;
                 data = {4{64'hDEAD_BEEF_DEAD_BEEF}};
@@ -167,56 +181,61 @@ module tree_leaf_tb;
                         data[lane*64 +: 64] = chunk_data[p].pop_front();
                     end
                 end
-                write_enable[2*p+next_buffer] <= 1'b1;
-                write_address[2*p+next_buffer] <= row[5:0];
-                write_data[2*p+next_buffer] <= data;
+                write_enable[2*p+fill_row%2] <= 1'b1;
+                write_address[2*p+fill_row%2] <= 6'(fill_row / 2);
+                write_data[2*p+fill_row%2] <= data;
+                write_ring(p, fill_row);
                 @(posedge clk);
-                write_enable[2*p+next_buffer] <= 1'b0;
+                write_enable[2*p+fill_row%2] <= 1'b0;
+                fill_row = (fill_row + 1) % 128;
             end
         endtask
 
-        task automatic hand_over(input int size, input logic eol);
+        task automatic hand_over(input int size, input logic eol, input int start);
             chunk_valid[p] <= 1'b1;
-            chunk_buffer[p] <= next_buffer[0];
+            chunk_buffer[p] <= 1'(start % 2);
+            chunk_row[p] <= 6'(start / 2);
             chunk_count[p] <= size[8:0];
             chunk_eol[p] <= eol;
+            land_ring(p, start, (size + 3) / 4);
             chunks_sent[p]++;
-            next_buffer = 1 - next_buffer;
         endtask
 
         initial begin
-            next_buffer = 0;
+            fill_row = 0;
+            credits = 2;
             write_enable[2*p] = 1'b0;
             write_enable[2*p+1] = 1'b0;
             chunk_valid[p] = 1'b0;
             chunk_buffer[p] = 1'b0;
+            chunk_row[p] = '0;
             chunk_count[p] = '0;
             chunk_eol[p] = 1'b0;
             wait (rst_n);
             forever begin
                 @(posedge clk);
                 chunk_valid[p] <= 1'b0;
-                if (chunks_sent[p] - buffers_freed[p] < 2 && chunk_sizes[p].size() > 0 && !hold_chunks) begin
+                if (credits > 0 && chunk_sizes[p].size() > 0 && !hold_chunks) begin
                     int   size;
                     logic eol;
-                    write_chunk(size, eol);
+                    int   start;
+                    write_chunk(size, eol, start);
                     if (start_together[p] && chunk_sizes[p].size() > 0) begin
                         int   second_size;
                         logic second_eol;
-                        next_buffer = 1 - next_buffer;
-                        write_chunk(second_size, second_eol);
-                        next_buffer = 1 - next_buffer;
+                        int   second_start;
+                        write_chunk(second_size, second_eol, second_start);
                         ready_count++;
                         wait (ready_count == 8);
-                        hand_over(size, eol);
+                        hand_over(size, eol, start);
                         @(posedge clk);
-                        hand_over(second_size, second_eol);
+                        hand_over(second_size, second_eol, second_start);
                     end else begin
                         if (start_together[p]) begin
                             ready_count++;
                             wait (ready_count == 8);
                         end
-                        hand_over(size, eol);
+                        hand_over(size, eol, start);
                     end
                     start_together[p] = 1'b0;
                 end
@@ -243,34 +262,48 @@ module tree_leaf_tb;
         end
     end
 
-    // Reads only of a buffer handed over and not yet freed, frees in buffer order
-    logic [1:0] handed [8];
-    logic       free_next [8];
+    // Ring rows written, and landed rows not yet read: a write must find its row free, and a read must find it
+    // landed and must not meet a write of the same SRAM
+    logic [127:0] written [8];
+    logic [127:0] landed [8];
+
+    function automatic void write_ring(input int p, input int row);
+        if (written[p][row] || landed[p][row]) begin
+            $display("ERROR cycle %0d: peer %0d writes ring row %0d, which holds unread data", cycle, p, row);
+            errors++;
+        end
+        written[p][row] = 1'b1;
+    endfunction
+
+    function automatic void land_ring(input int p, input int start, input int rows);
+        for (int r = 0; r < rows; r++) begin
+            written[p][(start + r) % 128] = 1'b0;
+            landed[p][(start + r) % 128] = 1'b1;
+        end
+    endfunction
 
     always @(posedge clk) begin
         cycle = cycle + 1;
         root_room <= rst_n && $urandom_range(99) < room_percent;
         for (int p = 0; p < 8; p++) begin
             if (!rst_n) begin
-                handed[p] = '0;
-                free_next[p] = 1'b0;
+                written[p] = '0;
+                landed[p] = '0;
             end
             for (int b = 0; b < 2; b++) begin
-                if (read_enable[2*p+b] && !handed[p][b]) begin
-                    $display("ERROR cycle %0d: peer %0d reads buffer %0d, which holds no chunk", cycle, p, b);
-                    errors++;
+                if (read_enable[2*p+b]) begin
+                    int row;
+                    row = 2 * int'(read_address[p]) + b;
+                    if (write_enable[2*p+b]) begin
+                        $display("ERROR cycle %0d: peer %0d reads SRAM %0d while it is written", cycle, p, b);
+                        errors++;
+                    end
+                    if (!landed[p][row]) begin
+                        $display("ERROR cycle %0d: peer %0d reads ring row %0d, which holds no landed data", cycle, p, row);
+                        errors++;
+                    end
+                    landed[p][row] = 1'b0;
                 end
-            end
-            if (buffer_free[p]) begin
-                if (!handed[p][free_next[p]]) begin
-                    $display("ERROR cycle %0d: peer %0d frees buffer %0d, which holds no chunk", cycle, p, free_next[p]);
-                    errors++;
-                end
-                handed[p][free_next[p]] = 1'b0;
-                free_next[p] = !free_next[p];
-            end
-            if (chunk_valid[p]) begin
-                handed[p][chunk_buffer[p]] = 1'b1;
             end
         end
     end
