@@ -148,11 +148,14 @@ Ingress
 -------
 
 A beat is taken in every cycle in which ``rx_valid`` is high. There is no ready signal, so flow control is by
-credits. Each peer has two chunk buffers in the block. After the core reset ends and the configuration has been sent
-across (see Resets), the block returns two credits to every peer, as ``rx_credit`` equal to 0xFF in two consecutive
-cycles. From then on, a credit is returned for peer p, as one cycle of ``rx_credit[p]`` high, each time the block has
-finished with one of peer p's chunks. Credits for different peers may be returned in the same cycle, and two credits
-for one peer come in different cycles.
+credits. A credit for peer p stands for room for one chunk of up to 256 entries in peer p's storage, and a peer
+holds at most two. After the core reset ends and the configuration has been sent across (see Resets), the block
+returns two credits to every peer, as ``rx_credit`` equal to 0xFF in two consecutive cycles. From then on, a credit
+is returned for peer p, as one cycle of ``rx_credit[p]`` high, whenever peer p's storage has room for another whole
+chunk beyond the chunks that its outstanding credits already promise. Since chunks are packed back to back, a credit
+can come back before a whole chunk has been read when chunks are short. Credits for different peers may be returned
+in the same cycle, and two credits for one peer come in different cycles. A credit may be used from the cycle in
+which its pulse is on ``rx_credit``.
 
 The sender needs one credit to start a chunk, including an empty chunk, and the credit is spent by the first beat of
 the chunk. The other beats of a chunk need no credit. Beats of different peers may interleave freely, but the beats
@@ -181,8 +184,11 @@ so at most 64 beats. The block checks the stream and counts violations in ``ERRO
      - 4 (beat format)
      - The beat's entries are dropped. ``rx_last`` on it still takes effect. ``rx_eol`` without ``rx_last`` is ignored
 
-A dropped beat or entry is not counted in ``ENTRIES``. The block never overwrites a chunk buffer that holds unread
-data, whatever the sender does.
+A beat is checked for a credit first, then for its format, then for length and order. A beat dropped for want of a
+credit sets only bit 0, and a beat with a format error is not checked for length or order. The first index of each
+list (after the previous ``rx_eol`` or a reset) is always accepted, 0 included. A lane replaced after an order error
+still counts towards the chunk's 256 entries. A dropped beat or entry is not counted in ``ENTRIES``. The block never
+overwrites stored entries that have not been read, whatever the sender does.
 
 Egress
 ------
@@ -280,7 +286,9 @@ and its write is ignored, and it is acknowledged as usual.
 Counters are 32 bits and wrap. ``STATUS.CORE_RESET`` is 1 while the core is in reset as the register port sees it.
 ``STATUS.IDLE`` is 1 when the block holds no chunk, no entry and no part of a list or step, and the egress holds no
 beat.
-``STATUS.NO_CORE`` is 1 when the last access that needed the core (below) was completed without it.
+``STATUS.NO_CORE`` is 1 when the last access that needed the core (below) was completed without it. ``STATUS``
+bits 31 to 16 count the ``tx_end`` beats transferred, modulo 2^16, and are not cleared by ``CONTROL``. ``CONTROL``
+reads zero without a core access, and a write to a read-only register is ignored without one.
 
 ``ID``, ``DENSE_THRESHOLD`` and ``STATUS.CORE_RESET`` live in the register port. ``STATUS`` bits 1 and 31 to 16,
 ``ERRORS``, the counters and ``CONTROL`` writes need the core: the register port sends the access across to the core
@@ -324,13 +332,15 @@ Resets
 synchronously inside the block. Each clock must run while its reset is asserted.
 
 While the core is in reset no credit is returned, ``tx_valid`` is low and ingress beats are dropped without an
-error. After ``rst_n`` rises, the core waits until the register port has sent it the whole configuration, and only
+error. ``rx_credit`` and ``tx_valid`` are low from the second ``clk`` edge after ``rst_n`` falls. ``tx_data`` and
+``tx_group`` are not reset and may change while ``tx_valid`` is low. After ``rst_n`` rises, the core waits until the register port has sent it the whole configuration, and only
 then returns two credits to every peer. Ingress beats that arrive before those credits are dropped as credit
 overruns. A core reset loses every chunk in the block and the step in progress. The sender must treat an assertion of
 ``rst_n`` as the loss of all its credits and abandon its open chunks and lists. A step that was cut by the reset does
 not resume, and the first beat after the reset starts a new step for every peer.
 
-While the register port is in reset ``mgmt_ack`` stays low and requests are not taken. ``DENSE_THRESHOLD`` returns to
+While the register port is in reset ``mgmt_ack`` stays low and requests are not taken. ``mgmt_ack`` is low from the
+first ``mgmt_clk`` edge after ``mgmt_rst_n`` falls. ``DENSE_THRESHOLD`` returns to
 128. When ``mgmt_rst_n`` rises, the register port sends the configuration across again, so the core's copy of the
 threshold is 128 again from then on. A register port reset alone does not disturb traffic, returns no credit and
 clears no error or counter, since those live in the core. A core reset alone does not disturb the register port:

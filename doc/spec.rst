@@ -49,10 +49,11 @@ consumer must be able to take a transfer in every cycle in which it showed ``roo
    * - ``run_writer``
      - the ``beat_*`` stream
      - per channel c (peers 2c and 2c+1): ``write_address[c]``, ``write_data[c]``, and ``write_enable[2p+b]`` for
-       each leaf SRAM. Per peer: ``chunk_valid[p]``, ``chunk_buffer[p]``, ``chunk_count[p][8:0]``,
-       ``chunk_eol[p]``. ``busy``
+       each leaf SRAM. Per peer: ``chunk_valid[p]``, ``chunk_buffer[p]`` and ``chunk_row[p]`` (the chunk's first
+       row), ``chunk_count[p][8:0]``, ``chunk_eol[p]``, ``write_active``. ``busy``
    * - ``leaf_reader`` (8)
-     - the peer's ``chunk_*``, ``read_data0``, ``read_data1``, ``leaf_pop``
+     - the peer's ``chunk_*``, the writer's ``write_active`` for its two SRAMs, ``read_data0``, ``read_data1``,
+       ``leaf_pop``
      - ``read_enable[1:0]``, ``read_address[5:0]``, ``buffer_free``, ``leaf_valid``, ``leaf_entry[64:0]``, ``busy``
    * - ``merge_tree``
      - ``leaf_valid[7:0]``, ``leaf_entry[8][64:0]``, ``root_room``
@@ -73,9 +74,9 @@ consumer must be able to take a transfer in every cycle in which it showed ``roo
      - ``mgmt_ack``, ``mgmt_rdata``, the crossing's request
 
 A leaf reader's SRAM port and the run writer's meet in the ``sram_64x256`` wrapper, which has a write port and a read
-port in front of the single-port macro. The run writer writes only a buffer that the credit scheme has handed to it,
-and the leaf reader reads only a buffer that has been handed back full, so the two ports never meet on one macro.
-The wrapper gives the write port priority and an assertion flags a collision.
+port in front of the single-port macro. The wrapper gives the write port priority. The leaf reader holds its read
+for one cycle whenever the run writer is writing the same macro, so the two never meet, and an assertion in the top
+flags a collision.
 
 Ingress
 ~~~~~~~
@@ -87,18 +88,27 @@ and flagged. The order check compares each lane with the previous lanes of the b
 all in parallel, and a failing lane is replaced by a copy of the running maximum with value zero. The credit returns
 from the leaf readers are counted back in and sent out on ``rx_credit`` from a register at the pins.
 
-``run_writer`` keeps, for each peer, the buffer being filled and its row count. It sends each beat east or west
-along the north band through one register stage above each channel, into that channel's write register, which
-writes one row of one of the channel's four SRAMs. At ``beat_last`` it hands the buffer to the leaf reader with its
-entry count and ``eol`` flag.
+``run_writer`` treats each peer's two SRAMs as one ring of 128 rows, with ring row r in SRAM r mod 2 at address
+r/2, and packs the peer's chunks back to back, each starting on the row after the previous chunk's last. It sends
+each beat east or west along the north band through one register stage above each channel, into that channel's
+write register, which writes one row of one of the channel's four SRAMs. At ``beat_last`` it hands the chunk to the
+leaf reader with its first row, entry count and ``eol`` flag. The row is written at the sixth clock edge after the
+beat is on the pins.
+
+The first design gave each chunk a whole SRAM. A short end-of-list chunk then held a 256-entry buffer, so at step
+ends every peer's two buffers were full and the root stalled for up to 530 cycles, and the workload ran at 3.3
+entries a cycle. Packed chunks in a ring, with rows alternating between the two macros so that the writer and the
+reader seldom want the same macro, brought it to 3.88.
 
 Leaf readers
 ~~~~~~~~~~~~
 
-A leaf reader reads the rows of a landed chunk in order into two row registers, each behind its own clock gate, and
-offers one entry a cycle from an output register that already holds the next entry when the node pops. When a
-chunk is read out it frees the buffer, which returns the credit. After the last entry of a chunk with ``eol`` it
-offers one end marker and then moves on to the next step. A zero-entry chunk is freed without a read.
+A leaf reader keeps up to three landed chunks in a queue and reads their rows in order into two row registers, each
+behind its own clock gate, and offers one entry a cycle from an output register that already holds the next entry
+when the node pops. It returns a credit (``buffer_free``) whenever 64 ring rows are free beyond those that the
+peer's outstanding credits already promise and a queue entry is free, so a peer never holds more than two credits.
+After the last entry of a chunk with ``eol`` it offers one end marker and then moves on to the next step. A
+zero-entry chunk takes no rows.
 
 Merge tree
 ~~~~~~~~~~
@@ -178,31 +188,64 @@ Combine
 ~~~~~~~
 
 The combine takes root tuples, adds entries with equal indices across lanes and across consecutive tuples, and
-compacts the survivors to the low lanes. The last distinct index of a tuple is held in a carry register until the
-next tuple shows whether it continues. The equality of the next tuple's first index with the carry's index is
-computed one stage ahead, so that the loop holds only the 32-bit add and the select. The loop must close with at
-least 60 ps of slack at the slow corner, because the late change widens the add to 35 bits. The end-marker tuple
-flushes the carry and sets ``out_step_end``.
+compacts the survivors to the low lanes. It is four stages with a common stall and a skid register, and
+``root_room`` is high while the skid register is empty. The last distinct index of a tuple is held in a carry
+register until the next tuple shows whether it continues. The equality of the next tuple's first index with the
+carry's index is computed one stage ahead, so that the loop holds only the 32-bit add and the select. The loop must
+close with at least 60 ps of slack at the slow corner, because the late change widens the add to 35 bits. Zero sums
+are kept. A tuple that leaves nothing to send makes no transfer, except at a step's end. The end-marker tuple
+flushes the carry and sets ``out_step_end``, with ``out_count`` zero if nothing is pending.
 
 Formatter
 ~~~~~~~~~
 
 The formatter uses the two window SRAMs as one ring of 128 rows, with even rows in ``u_window_sram_0`` and odd rows
-in ``u_window_sram_1``. It writes the combine's survivors compacted, four to a row, across window boundaries, and
-keeps the partial row in a tail register. At the end of a step it writes the partial row, padded, so the next step
-starts on a row boundary. Write and read of one macro in one cycle cannot both happen, so the write waits one cycle
-and the two sides then fall into step on alternate macros.
+in ``u_window_sram_1``. An arrival register and a four-row queue take the combine's survivors, which are written
+compacted, four to a row, across window boundaries, with the partial row in a tail register. At the end of a step
+the partial row is written padded, so the next step starts on a row boundary. When the read side wants the macro
+that a row is waiting for, the write waits a cycle, and when the read side is idle and two rows wait, both macros
+are written in the same cycle.
 
-The write side counts each window's fill and, when the window closes (the next window's first entry or the step's
-end), pushes the window's dense decision into a queue, using the threshold that it latched when the window opened.
-The read side reads only entries of closed windows. It reads one row a cycle into an entry queue, tags each entry
-with its window's decision and a step-end mark, and builds one beat a cycle: a dense beat from the entries that share
-index bits 31 to 3 with the head entry, or a sparse beat from up to four entries of sparse windows of the same step.
-The beat goes to the egress register. ``tx_ready`` drives only the egress registers' hold and a registered occupancy,
-so it never reaches the read side's decision in the cycle it arrives.
+The write side counts each window's fill and, when the window closes (at the next window's first entry or the step's
+end), pushes a decision into a 16-entry queue: the dense flag, whether the window is the step's last, an empty-step
+marker, and the ring position of the window's last entry. A window uses the threshold that was latched when it
+opened, and one that opens and closes within one transfer uses the current value. Up to ``ROOT_WIDTH`` + 1
+decisions are pushed a cycle, so windows of one or two survivors still run at full rate.
 
-A full window of 256 survivors takes 64 rows, and the ring holds two. A run of windows of any size therefore drains
-at one row a cycle on both sides, and windows of very different size do not stall each other.
+The read side reads a row only when it is written and all its entries belong to closed windows. It reads one row a
+cycle into an entry queue and tags each entry with its window's decision. The beat builder sees one row plus the
+first lane of the next and builds one beat a cycle: a dense beat from the entries that share index bits 31 to 3 with
+the head entry (a group also ends at an index ending in binary 111), or a sparse beat from up to four entries of
+sparse windows of the same step. An empty step's marker becomes one beat with ``tx_count`` zero and ``tx_end``.
+
+The egress stage holds the pin registers and one skid register. ``tx_ready`` drives only the pin registers' clock
+gate enable and the skid occupancy, and the builder sees the registered skid flag as room, so ``tx_ready`` never
+reaches the read side in the cycle it arrives. ``step_done``, ``dense_done`` and ``sparse_done`` are registered one
+cycle after the transfer.
+
+A full window of 256 survivors takes 64 rows, and the ring holds two. Windows of 256 and 4 survivors alternating
+drain without stalling the input. The builder sends one beat a cycle, so a dense window just above the threshold
+(129 to 160 survivors) drains at 3.55 to 3.9 entries a cycle in the formatter's unit bench, and 4.0 from 192
+survivors up.
+
+Size
+----
+
+The first synthesis of the whole block (flow synthesis at the slow corner, run 1 in the run records) gave 105,366
+cells, 28,387 of them flops, and 15,140 um2 of standard cells beside 28,010 um2 of macros. About 9,000 of the cells
+are buffers and 7,800 are inverters. The architecture's estimate was 58,600, and the requirement asks for about
+50,000.
+
+``ROOT_WIDTH`` is set to 4. At 2 the tree alone shrinks from about 36,000 cells to 28,000, which would bring the
+block to roughly 95,000, still far from 50,000, while the root rate would fall to two entries a cycle and miss the
+throughput goals of 3.8 and 3.95 entries a cycle. A width of 3 gives node widths of 1, 1 and 3 and also delivers two
+entries a cycle. No width within the accepted range reaches the planned size, so the planned size is corrected here
+to about 105,000 synthesized cells, and the FIFO depths stay set for throughput.
+
+The excess over the estimate lies mostly in units that the estimate priced at one clock gate per storage group but
+that hold wide data in several pipeline registers with hold multiplexers: the leaf readers (about 2,500 cells each,
+against 1,200), the ingress (5,000 against 800), the combine (8,100 against 5,000) and the formatter (21,800
+against 6,500, of which the beat builder is 7,600).
 
 Memories
 --------
@@ -213,8 +256,8 @@ Memories
    * - Instance
      - Use
    * - ``u_leaf_sram_p{0..7}_b{0,1}``
-     - Peer p's chunk buffers b. A 256-entry chunk fills 64 rows, four entries a row, entry 4r+e in bits 64e+63 to 64e
-       of row r
+     - Peer p's 128-row ring, even ring rows in b0 and odd rows in b1. Chunks are packed back to back, four entries a
+       row, entry 4r+e of a chunk in bits 64e+63 to 64e of its row r
    * - ``u_window_sram_{0,1}``
      - The formatter's ring, even and odd rows
 
@@ -249,9 +292,11 @@ after it has seen the other side's level, and a reset of either side alone drops
 side finishes or abandons the transfer. The register side also synchronizes ``rst_n`` through a reset synchronizer of
 its own, so it sees a core reset at once and completes waiting accesses without the core.
 
-Every flop has a synchronous reset or none, except the three reset synchronizers (core, register port, and the
-register port's copy of the core reset), whose flops assert asynchronously and are the only flops left out of scan.
-The core reset is distributed through one register stage for each unit.
+Every flop has a synchronous reset or none, except the reset synchronizers, whose flops assert asynchronously and
+are the only flops left out of scan. There are three at the west end (core, register port, and the register port's
+copy of the core reset) and one beside each core unit, fed by the core synchronizer's output. The unit stages retime
+the strip-long reset net, and because they assert asynchronously every unit is in reset from the first clock edge,
+so its assertions hold from a random start.
 
 Resets
 ~~~~~~
