@@ -24,9 +24,13 @@ LATENCY_WORK = build/latency
 LATENCY_FILES = rtl/clock_gate.sv rtl/sram_64x256.sv rtl/leaf_reader.sv rtl/merge_node.sv rtl/merge_fifo.sv \
 	rtl/merge_tree.sv tb/models/fakeram7_64x256.sv tb/models/ICGx1_ASAP7_75t_R.sv tb/tree_latency_tb.sv
 
+LATENCY_ARGS ?=
+
+# Verilator prints its own report after the verdict, so the log is searched for it
 latency: $(LATENCY_WORK)/Vtree_latency_tb
-	$(LATENCY_WORK)/Vtree_latency_tb | tee $(LATENCY_WORK)/latency.log
-	tail -n 1 $(LATENCY_WORK)/latency.log | grep -qx 'BENCH PASS'
+	set -o pipefail; $(LATENCY_WORK)/Vtree_latency_tb $(LATENCY_ARGS) | tee $(LATENCY_WORK)/latency.log
+	grep -qx 'BENCH PASS' $(LATENCY_WORK)/latency.log
+	! grep -q 'BENCH FAIL' $(LATENCY_WORK)/latency.log
 
 $(LATENCY_WORK)/Vtree_latency_tb: $(LATENCY_FILES)
 	$(VERILATOR) --binary --timing -Wno-fatal -j 4 --top-module tree_latency_tb -Mdir $(LATENCY_WORK) $(LATENCY_FILES)

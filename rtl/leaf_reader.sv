@@ -3,9 +3,7 @@
 // takes only the rows it needs. Landed chunks wait in a queue of three, their rows are read in order into two row
 // slots behind clock gates, and the output register offers one entry a cycle. A credit goes back whenever 64 rows
 // are free beyond those already promised, and the last row of a chunk with eol is followed by one end marker.
-module leaf_reader #(
-    parameter bit INTERLEAVE = 1'b0
-) (
+module leaf_reader (
     input  logic         clk,
     input  logic         rst_n,
     input  logic         scan_en,
@@ -29,14 +27,13 @@ module leaf_reader #(
     localparam logic [64:0] END_ENTRY = {1'b1, 32'hFFFF_FFFF, 32'h0};
 
     // Landed chunk
-    // With INTERLEAVE set, ring row r sits in SRAM r[0] at address r[6:1], so the run writer streaming a chunk
-    // alternates SRAMs and holds up a read for one cycle at most. Otherwise row r sits in SRAM r[6] at address
-    // r[5:0] and a chunk that starts a buffer lies wholly in it.
+    // Ring row r sits in SRAM r[0] at address r[6:1], so the run writer streaming a chunk alternates SRAMs and
+    // holds up a read for one cycle at most.
     logic [6:0] land_start;
     logic [6:0] land_rows;
     logic [2:0] land_lanes;
 
-    assign land_start = INTERLEAVE ? {chunk_row, chunk_buffer} : {chunk_buffer, chunk_row};
+    assign land_start = {chunk_row, chunk_buffer};
     assign land_rows = 7'((chunk_count + 9'd3) >> 2);
     assign land_lanes = chunk_count[1:0] == 2'd0 ? {chunk_count != 9'd0, 2'b00} : {1'b0, chunk_count[1:0]};
 
@@ -78,7 +75,7 @@ module leaf_reader #(
     logic       row_read;
 
     assign head_valid = queue_count != 2'd0;
-    assign row_buffer = INTERLEAVE ? ring_row[0] : ring_row[6];
+    assign row_buffer = ring_row[0];
     assign row_needed = queue_start[0] != queue_end[0];
     assign last_row = ring_row + 7'd1 == queue_end[0];
 
@@ -89,7 +86,7 @@ module leaf_reader #(
     assign row_read = advance & row_needed;
     assign read_enable[0] = row_read & !row_buffer;
     assign read_enable[1] = row_read & row_buffer;
-    assign read_address = INTERLEAVE ? ring_row[6:1] : ring_row[5:0];
+    assign read_address = ring_row[6:1];
 
     // Next row to read, loaded with a chunk's first row when the chunk comes to the head of the queue
     always_ff @(posedge clk) begin

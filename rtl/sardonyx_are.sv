@@ -464,9 +464,7 @@ module sardonyx_are #(
     logic [7:0]   leaf_pop;
     logic [7:0]   leaf_busy;
 
-    leaf_reader #(
-        .INTERLEAVE(1'b1)
-    ) u_leaf_reader_p0 (
+    leaf_reader u_leaf_reader_p0 (
         .clk         (clk),
         .rst_n       (leaf_reset_n[0]),
         .scan_en     (scan_en),
@@ -487,9 +485,7 @@ module sardonyx_are #(
         .busy        (leaf_busy[0])
     );
 
-    leaf_reader #(
-        .INTERLEAVE(1'b1)
-    ) u_leaf_reader_p1 (
+    leaf_reader u_leaf_reader_p1 (
         .clk         (clk),
         .rst_n       (leaf_reset_n[1]),
         .scan_en     (scan_en),
@@ -510,9 +506,7 @@ module sardonyx_are #(
         .busy        (leaf_busy[1])
     );
 
-    leaf_reader #(
-        .INTERLEAVE(1'b1)
-    ) u_leaf_reader_p2 (
+    leaf_reader u_leaf_reader_p2 (
         .clk         (clk),
         .rst_n       (leaf_reset_n[2]),
         .scan_en     (scan_en),
@@ -533,9 +527,7 @@ module sardonyx_are #(
         .busy        (leaf_busy[2])
     );
 
-    leaf_reader #(
-        .INTERLEAVE(1'b1)
-    ) u_leaf_reader_p3 (
+    leaf_reader u_leaf_reader_p3 (
         .clk         (clk),
         .rst_n       (leaf_reset_n[3]),
         .scan_en     (scan_en),
@@ -556,9 +548,7 @@ module sardonyx_are #(
         .busy        (leaf_busy[3])
     );
 
-    leaf_reader #(
-        .INTERLEAVE(1'b1)
-    ) u_leaf_reader_p4 (
+    leaf_reader u_leaf_reader_p4 (
         .clk         (clk),
         .rst_n       (leaf_reset_n[4]),
         .scan_en     (scan_en),
@@ -579,9 +569,7 @@ module sardonyx_are #(
         .busy        (leaf_busy[4])
     );
 
-    leaf_reader #(
-        .INTERLEAVE(1'b1)
-    ) u_leaf_reader_p5 (
+    leaf_reader u_leaf_reader_p5 (
         .clk         (clk),
         .rst_n       (leaf_reset_n[5]),
         .scan_en     (scan_en),
@@ -602,9 +590,7 @@ module sardonyx_are #(
         .busy        (leaf_busy[5])
     );
 
-    leaf_reader #(
-        .INTERLEAVE(1'b1)
-    ) u_leaf_reader_p6 (
+    leaf_reader u_leaf_reader_p6 (
         .clk         (clk),
         .rst_n       (leaf_reset_n[6]),
         .scan_en     (scan_en),
@@ -625,9 +611,7 @@ module sardonyx_are #(
         .busy        (leaf_busy[6])
     );
 
-    leaf_reader #(
-        .INTERLEAVE(1'b1)
-    ) u_leaf_reader_p7 (
+    leaf_reader u_leaf_reader_p7 (
         .clk         (clk),
         .rst_n       (leaf_reset_n[7]),
         .scan_en     (scan_en),

@@ -6,6 +6,8 @@ module tree_latency_tb;
 
   localparam int ROOT_WIDTH = 4;
   localparam int TRIALS = 40;
+  localparam logic [64:0] END_ENTRY = {1'b1, 32'hFFFF_FFFF, 32'h0};
+  localparam logic [63:0] FILLER = 64'hDEAD_BEEF_DEAD_BEEF;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -17,6 +19,7 @@ module tree_latency_tb;
   logic [255:0] write_data[16];
   logic [7:0]   chunk_valid = '0;
   logic [7:0]   chunk_buffer = '0;
+  logic [5:0]   chunk_row[8];
   logic [8:0]   chunk_count[8];
   logic [7:0]   chunk_eol = '0;
 
@@ -55,8 +58,10 @@ module tree_latency_tb;
       .scan_en     (scan_en),
       .chunk_valid (chunk_valid[p]),
       .chunk_buffer(chunk_buffer[p]),
+      .chunk_row   (chunk_row[p]),
       .chunk_count (chunk_count[p]),
       .chunk_eol   (chunk_eol[p]),
+      .write_active(write_enable[2*p +: 2]),
       .read_enable (read_enable[p]),
       .read_address(read_address[p]),
       .read_data0  (read_data[2*p]),
@@ -95,7 +100,6 @@ module tree_latency_tb;
 
   int    error_count = 0;
   int    max_latency = 10;
-  string figure_lines[$];
 
   function automatic void fail(string message);
     error_count++;
@@ -106,7 +110,6 @@ module tree_latency_tb;
   logic [31:0] list_index[8][$];
   logic [31:0] list_value[8][$];
   logic [64:0] root_seen[$];
-  bit          trial_done = 1'b0;
   bit          end_tuple_seen = 1'b0;
   longint      first_read_cycle = -1;
   longint      first_root_cycle = -1;
@@ -132,37 +135,130 @@ module tree_latency_tb;
           root_seen.push_back(root_tuple[lane*65 +: 65]);
           if (!root_tuple[lane*65+64]) end_tuple_seen = 1'b0;
         end
+        if (end_tuple_seen) begin
+          for (int lane = 0; lane < ROOT_WIDTH; lane++) begin
+            if (root_tuple[lane*65 +: 65] != END_ENTRY) begin
+              fail($sformatf("end-marker tuple lane %0d is %h", lane, root_tuple[lane*65 +: 65]));
+            end
+          end
+        end
       end
     end
   end
 
-  task automatic write_chunk(int p, int buffer);
-    int rows;
-    rows = (list_index[p].size() + 3) / 4;
-    for (int r = 0; r < rows; r++) begin
-      @(negedge clk);
-      write_enable[2*p+buffer] = 1'b1;
-      write_address[2*p+buffer] = 6'(r);
-      write_data[2*p+buffer] = '0;
-      for (int e = 0; e < 4; e++) begin
-        if (4 * r + e < list_index[p].size()) begin
-          write_data[2*p+buffer][64*e +: 64] = {list_index[p][4*r+e], list_value[p][4*r+e]};
+  // Run writer model
+  // Each peer fills its ring of 128 rows from the row after its previous chunk, ring row r in SRAM r mod 2 at
+  // address r / 2, one row a cycle, and hands the chunk over in the cycle of its last row write, as the run writer
+  // does. It starts a chunk only with a credit, two from reset and one for each buffer_free pulse.
+  int           fill_row[8];
+  int           credits[8];
+  logic [127:0] landed[8];
+
+  // Ring rows and credits, checked with the values of the cycle that ends at this edge. A handed-over chunk's rows
+  // count as landed from the next cycle, so its last row write does not meet them.
+  always @(posedge clk) begin
+    for (int p = 0; p < 8; p++) begin
+      if (!rst_n) begin
+        landed[p] = '0;
+      end else begin
+        if (buffer_free[p]) begin
+          credits[p]++;
+          if (credits[p] > 2) fail($sformatf("peer %0d holds %0d credits", p, credits[p]));
+          if (128 - $countones(landed[p]) < 64 * credits[p]) begin
+            fail($sformatf("peer %0d gets credit %0d with %0d ring rows free", p, credits[p], 128 - $countones(landed[p])));
+          end
+        end
+        for (int b = 0; b < 2; b++) begin
+          if (write_enable[2*p+b] && landed[p][2*int'(write_address[2*p+b])+b]) begin
+            fail($sformatf("peer %0d writes ring row %0d, which holds unread rows", p, 2*int'(write_address[2*p+b])+b));
+          end
+          if (read_enable[p][b]) begin
+            int row;
+            row = 2 * int'(read_address[p]) + b;
+            if (write_enable[2*p+b]) fail($sformatf("peer %0d reads SRAM %0d while it is written", p, b));
+            if (!landed[p][row]) fail($sformatf("peer %0d reads ring row %0d, which holds no landed row", p, row));
+            landed[p][row] = 1'b0;
+          end
+        end
+        if (chunk_valid[p]) begin
+          for (int r = 0; r < (int'(chunk_count[p]) + 3) / 4; r++) begin
+            landed[p][(2 * int'(chunk_row[p]) + int'(chunk_buffer[p]) + r) % 128] = 1'b1;
+          end
         end
       end
     end
+  end
+
+  function automatic logic [255:0] ring_data(int p, int r);
+    logic [255:0] data;
+    for (int e = 0; e < 4; e++) begin
+      if (4 * r + e < list_index[p].size()) data[64*e +: 64] = {list_index[p][4*r+e], list_value[p][4*r+e]};
+      else data[64*e +: 64] = FILLER;
+    end
+    return data;
+  endfunction
+
+  // Every peer's last row write and handover fall in one common cycle, so every leaf starts together
+  task automatic write_chunks();
+    int rows[8];
+    int longest;
+    int start[8];
+    longest = 0;
+    for (int p = 0; p < 8; p++) begin
+      rows[p] = (list_index[p].size() + 3) / 4;
+      if (rows[p] > longest) longest = rows[p];
+      start[p] = fill_row[p];
+      if (credits[p] == 0) fail($sformatf("peer %0d has no credit for its chunk", p));
+      credits[p]--;
+    end
+    if (longest == 0) longest = 1;
+
+    for (int c = 0; c < longest; c++) begin
+      @(negedge clk);
+      for (int p = 0; p < 8; p++) begin
+        int r;
+        int ring_row;
+        r = c - (longest - rows[p]);
+        ring_row = (start[p] + r) % 128;
+        write_enable[2*p] = 1'b0;
+        write_enable[2*p+1] = 1'b0;
+        if (r >= 0) begin
+          write_enable[2*p+ring_row%2] = 1'b1;
+          write_address[2*p+ring_row%2] = 6'(ring_row / 2);
+          write_data[2*p+ring_row%2] = ring_data(p, r);
+        end
+      end
+    end
+
+    // Handover with the last row write
+    for (int p = 0; p < 8; p++) begin
+      chunk_count[p] = 9'(list_index[p].size());
+      chunk_buffer[p] = 1'(start[p] % 2);
+      chunk_row[p] = 6'(start[p] / 2);
+      fill_row[p] = (start[p] + rows[p]) % 128;
+    end
+    chunk_eol = 8'hFF;
+    chunk_valid = 8'hFF;
     @(negedge clk);
-    write_enable[2*p+buffer] = 1'b0;
+    chunk_valid = '0;
+    write_enable = '0;
   endtask
 
   // Root output must be the sorted union, then padding, then one tuple of end markers
   function automatic void check_root_stream(int trial);
     logic [31:0] expected[$];
+    logic [63:0] expected_entries[$];
     logic [31:0] seen[$];
+    logic [63:0] seen_entries[$];
     bit in_padding;
     for (int p = 0; p < 8; p++) begin
-      foreach (list_index[p][i]) expected.push_back(list_index[p][i]);
+      foreach (list_index[p][i]) begin
+        expected.push_back(list_index[p][i]);
+        expected_entries.push_back({list_index[p][i], list_value[p][i]});
+      end
     end
     expected.sort();
+    expected_entries.sort();
     in_padding = 1'b0;
     foreach (root_seen[i]) begin
       if (root_seen[i][64]) begin
@@ -170,6 +266,7 @@ module tree_latency_tb;
       end else begin
         if (in_padding) fail($sformatf("trial %0d: entry after an end marker in the root stream", trial));
         seen.push_back(root_seen[i][63:32]);
+        seen_entries.push_back(root_seen[i][63:0]);
       end
     end
     if (seen.size() != expected.size()) begin
@@ -182,16 +279,23 @@ module tree_latency_tb;
         return;
       end
     end
+
+    // Equal indices may leave in either peer order, so values are compared as sorted entries
+    seen_entries.sort();
+    foreach (seen_entries[i]) begin
+      if (seen_entries[i] != expected_entries[i]) begin
+        fail($sformatf("trial %0d: root passed entry %h, expected %h", trial, seen_entries[i], expected_entries[i]));
+        return;
+      end
+    end
   endfunction
 
   // One step from idle: every leaf gets its chunk in the same cycle
   task automatic run_trial(int trial, int fixed_count, output int latency);
     int count;
-    int buffer;
     logic [31:0] index;
     int waited;
 
-    buffer = trial % 2;
     for (int p = 0; p < 8; p++) begin
       list_index[p].delete();
       list_value[p].delete();
@@ -208,33 +312,13 @@ module tree_latency_tb;
       list_value[0].push_back(32'd1);
     end
 
-    fork
-      write_chunk(0, buffer);
-      write_chunk(1, buffer);
-      write_chunk(2, buffer);
-      write_chunk(3, buffer);
-      write_chunk(4, buffer);
-      write_chunk(5, buffer);
-      write_chunk(6, buffer);
-      write_chunk(7, buffer);
-    join
-    repeat (2) @(negedge clk);
-
     root_seen.delete();
     end_tuple_seen = 1'b0;
     first_read_cycle = -1;
     first_root_cycle = -1;
     readers_started = '0;
     for (int p = 0; p < 8; p++) frees_seen[p] = 0;
-    @(negedge clk);
-    for (int p = 0; p < 8; p++) begin
-      chunk_count[p] = 9'(list_index[p].size());
-      chunk_buffer[p] = 1'(buffer);
-    end
-    chunk_eol = 8'hFF;
-    chunk_valid = 8'hFF;
-    @(negedge clk);
-    chunk_valid = '0;
+    write_chunks();
 
     waited = 0;
     while (!(end_tuple_seen && leaf_busy == 0 && !tree_busy) && waited < 5000) begin
@@ -245,6 +329,8 @@ module tree_latency_tb;
     check_root_stream(trial);
     for (int p = 0; p < 8; p++) begin
       if (frees_seen[p] != 1) fail($sformatf("trial %0d: leaf %0d freed its buffer %0d times", trial, p, frees_seen[p]));
+      if (credits[p] != 2) fail($sformatf("trial %0d: peer %0d holds %0d credits after the step", trial, p, credits[p]));
+      if (landed[p] != 0) fail($sformatf("trial %0d: peer %0d left landed rows unread", trial, p));
       if (list_index[p].size() > 0 && reader_start_cycle[p] != first_read_cycle) begin
         fail($sformatf("trial %0d: leaf %0d started reading %0d cycles after the first", trial, p,
                        reader_start_cycle[p] - first_read_cycle));
@@ -264,7 +350,12 @@ module tree_latency_tb;
       write_address[i] = '0;
       write_data[i] = '0;
     end
-    for (int p = 0; p < 8; p++) chunk_count[p] = '0;
+    for (int p = 0; p < 8; p++) begin
+      chunk_row[p] = '0;
+      chunk_count[p] = '0;
+      fill_row[p] = 0;
+      credits[p] = 2;
+    end
 
     rst_n = 1'b0;
     repeat (8) @(negedge clk);

@@ -42,9 +42,7 @@ module tree_leaf_tb;
             );
         end
 
-        leaf_reader #(
-            .INTERLEAVE(1'b1)
-        ) u_leaf (
+        leaf_reader u_leaf (
             .clk         (clk),
             .rst_n       (rst_n),
             .scan_en     (1'b0),

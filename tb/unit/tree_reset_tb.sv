@@ -46,7 +46,7 @@ module tree_reset_tb;
         .read_enable (read_enable),
         .read_address(read_address),
         .read_data0  (read_data),
-        .read_data1  (256'bx),
+        .read_data1  (read_data),
         .buffer_free (buffer_free),
         .leaf_valid  (leaf_reader_valid),
         .leaf_entry  (leaf_reader_entry),
