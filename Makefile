@@ -11,8 +11,8 @@ include flow/flow.mk
 
 .PHONY: test ci model-test latency bench early check-floorplan
 
-# Test command of the README, as run by CI
-ci: test place early check-floorplan
+# Test command of the README, as run by CI: the flow stops at global placement
+ci: test global-place early check-floorplan
 
 test: model-test latency bench
 
@@ -38,8 +38,8 @@ $(LATENCY_WORK)/Vtree_latency_tb: $(LATENCY_FILES)
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb
+early: global-place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb
 
-check-floorplan: place
-	openroad -exit -no_init -python scripts/check_floorplan.py $(FLOW_RESULTS)/3_place.odb
+check-floorplan: global-place
+	openroad -exit -no_init -python scripts/check_floorplan.py $(FLOW_RESULTS)/3_3_place_gp.odb

@@ -4,7 +4,8 @@ source [file join [file dirname [info script]] scan_swap.tcl]
 
 # Outline
 # The core is a 4:1 strip sized so that cells and macros fill the floorplan's share of it.
-# Scan flops are counted at their own size, since they are in place from here on.
+# Scan flops are counted at their own size, since they are in place from here on. Synthesis
+# buffers are left out, because the floorplan step removes them right after this.
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set cell_area 0.0
@@ -14,7 +15,7 @@ foreach inst [$block getInsts] {
     set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
-    } else {
+    } elseif {![string match BUF* [$master getName]]} {
         set cell_area [expr {$cell_area + $area}]
     }
 }

@@ -21,24 +21,42 @@ FLOORPLAN_HOOKS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/plan
 	flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_HOOKS = flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl
 
-.PHONY: synth floorplan place place-report flow-clean
+.PHONY: synth floorplan global-place place place-report flow-clean
 
-synth: $(FLOW_RESULTS)/1_synth.odb
-floorplan: $(FLOW_RESULTS)/2_floorplan.odb
-place: $(FLOW_RESULTS)/3_place.odb
+# Each stage's stamp is named by a hash of its inputs' content and the previous stage's hash, so a stage is redone
+# when what it reads changes, never because a fresh checkout gave the files new dates.
+STAMPS = $(FLOW_WORK)/stamps
+content_hash = $(shell (echo $(1); cat $(2)) | sha1sum | cut -c1-16)
+SYNTH_HASH := $(call content_hash,synth,$(FLOW_SOURCES) constraints/sardonyx_are.sdc flow/config.mk)
+FLOORPLAN_HASH := $(call content_hash,$(SYNTH_HASH),$(FLOORPLAN_HOOKS))
+GLOBAL_PLACE_HASH := $(call content_hash,$(FLOORPLAN_HASH),$(PLACE_HOOKS))
+PLACE_HASH := $(call content_hash,$(GLOBAL_PLACE_HASH),$(PLACE_HOOKS))
 
-$(FLOW_RESULTS)/1_synth.odb: $(FLOW_SOURCES) constraints/sardonyx_are.sdc flow/config.mk
+synth: $(STAMPS)/synth-$(SYNTH_HASH)
+floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
+global-place: $(STAMPS)/global-place-$(GLOBAL_PLACE_HASH)
+place: $(STAMPS)/place-$(PLACE_HASH)
+
+$(STAMPS)/synth-$(SYNTH_HASH):
 	$(ORFS) clean_synth
 	$(ORFS) synth
+	mkdir -p $(STAMPS) && rm -f $(STAMPS)/synth-* && touch $@
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOORPLAN_HOOKS)
+$(STAMPS)/floorplan-$(FLOORPLAN_HASH): | $(STAMPS)/synth-$(SYNTH_HASH)
 	$(ORFS) do-floorplan
+	rm -f $(STAMPS)/floorplan-* && touch $@
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(PLACE_HOOKS)
-	$(ORFS) do-place
+# Global placement alone, with the scan chains stitched, is the quick stop for CI
+$(STAMPS)/global-place-$(GLOBAL_PLACE_HASH): | $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	rm -f $(STAMPS)/global-place-* && touch $@
+
+$(STAMPS)/place-$(PLACE_HASH): | $(STAMPS)/global-place-$(GLOBAL_PLACE_HASH)
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	rm -f $(STAMPS)/place-* && touch $@
 
 # Cells, area, Vt, slow-corner timing in func, the picture and each stage's time
-place-report: $(FLOW_RESULTS)/3_place.odb
+place-report:
 	$(ORFS) run RUN_SCRIPT=flow/report_place.tcl RUN_LOG_NAME_STEM=3_report
 	python3 $(FLOW_HOME)/util/genElapsedTime.py -d $(FLOW_LOGS)
 

@@ -1,7 +1,6 @@
-"""Holds the floorplan and placed databases to the floorplan and scan plan.
+"""Floorplan and scan plan check on the placed database.
 
-Run as: openroad -python -exit scripts/check_floorplan.py PLACED.odb [FLOORPLAN.odb] [CONFIG.mk]
-The floorplan database defaults to 2_floorplan.odb beside the placed one, the settings to flow/config.mk.
+openroad -python -exit scripts/check_floorplan.py PLACED.odb [FLOORPLAN.odb] [CONFIG.mk]
 """
 
 import os

@@ -1,0 +1,76 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off that decided something. Slack is at the slow corner (SS, 0.63 V,
+100 C) in ``func`` with 5% derates and 28 ps setup uncertainty, with placement parasitics and an ideal clock until
+the clock tree exists. Area is standard-cell area without the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - 1
+     - before cc9b1ba
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 105,366
+     - 15,140
+   * - 2
+     - before cc9b1ba
+     - placement, after timing repair
+     - -42.0
+     - -1,362
+     - not run
+     - not run
+     - not run
+     - 113,290 after buffering
+     - see record
+   * - 3
+     - f44f225
+     - placement
+     - see record
+     - see record
+     - not run
+     - not run
+     - not run
+     - see record
+     - see record
+
+Bench and sign-off runs on the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Checks
+     - Result
+     - Workload (entries a cycle)
+     - Peak
+   * - B1
+     - 9150e24
+     - lock, design, bench
+     - PASS, 15 of 15 bench items
+     - 3.315
+     - 3.999
+   * - B2
+     - ebae4f1
+     - lock, design, bench
+     - PASS, 15 of 15 bench items
+     - 3.879
+     - 3.999
+
+Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``, ``b02_workload_throughput.rst``.

@@ -1,0 +1,64 @@
+# Sardonyx-ARE
+
+Sardonyx-ARE is the sparse allreduce merge engine of an AI SmartNIC. It takes eight peers' index-sorted gradient
+lists on a 256-bit credit-based ingress stream, lands each peer's chunks in a ring of two 64x256 SRAMs, merges the
+eight streams in a three-level tree of merge nodes (one, two and four entries wide), adds the values of equal
+indices and sends the summed list out on a 256-bit valid/ready stream, one 256-index window at a time, dense or
+sparse. It is one flat ASAP7 block with 18 `fakeram7_64x256` macros, closed with OpenROAD-flow-scripts at 1.0625 GHz
+(941.18 ps).
+
+![Placed layout](doc/images/placement.png)
+
+## Status
+
+Release 1.0 is not signed off. The RTL, its testbench and the flow through placement are in. Clock tree, routing,
+GDS, the whole sign-off run, RTL freeze and the late change are still to come.
+
+| Target | Bar | Measured | Source |
+|---|---|---|---|
+| Workload throughput, random lists | at least 3.8 entries a cycle (locked goal) | 3.879 | signoff `--only lock,design,bench`, commit ebae4f1 |
+| Peak throughput, evenly split lists | at least 3.95 entries a cycle (locked goal) | 3.999 | same run |
+| Requirement's root width | 4 entries a cycle | 3.879 and 3.999, see above | same run |
+| Leaf SRAM read to root output | at most 10 cycles | 9 clock edges (root_valid in cycle 10) | `make latency` |
+| Bench runs on RTL | all pass | 11 of 11 | signoff bench, commit ebae4f1 |
+| Cells | about 50,000 (requirement) | 105,366 synthesized | flow synthesis, run 1 |
+| Setup at SS, placed, `func` | WNS no worse than -47 ps at placement | see runs/ | placement run |
+| Setup and hold at SS and FF, routed | no violation | not run yet | |
+| SLVT share | at most 28% of cells | not measured yet | |
+| Static IR drop | at most 3% per rail | not run yet | |
+| Combine carry loop slack at SS | at least 60 ps | +88.5 ps in unit STA without wires | unit synthesis |
+
+Open items stand in `signoff/pending` with their figures.
+
+## Layout of the repository
+
+| Folder | Content |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file, top `sardonyx_are` |
+| `tb/` | Top-level testbench (`sardonyx_are_tb`), latency bench, macro and clock gate models, unit benches in `tb/unit/` |
+| `model/` | Python reference model, tree cycle model and golden case generator |
+| `tests/` | Model tests and the golden cases in `tests/cases/` |
+| `constraints/` | The SDC for the modes `func` and `shift` |
+| `flow/` | OpenROAD-flow-scripts settings and hook scripts |
+| `scripts/` | The project's own floorplan and scan plan check |
+| `signoff/` | Sign-off configuration, locked limits and the pending list |
+| `doc/` | Specification, interface, design review |
+| `runs/` | Run table and records |
+
+## Tools
+
+The project needs the machine's `signoff` command (the sign-off tool, configured in `signoff/`), OpenROAD and
+OpenROAD-flow-scripts (`FLOW_HOME`, default `/opt/orfs/flow`) with its ASAP7 platform, Yosys with `read_slang`,
+Verilator, OpenSTA, KLayout and Python 3 with pytest and NumPy. Only SIGNOFF PASS from `signoff` counts as signed
+off.
+
+## Building and testing
+
+The test command, which CI runs through `.ci/run`:
+
+    make ci
+
+It runs the model tests, the leaf-to-root latency bench, `signoff run signoff/sardonyx_are.toml --only
+lock,design,bench`, the flow through global placement, `signoff run --early` on the placed database and the
+floorplan check. Single stages are `make synth`, `make floorplan`, `make place`, `make latency`, `make bench`.
+Build products go to `build/`.
