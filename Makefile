@@ -9,7 +9,7 @@ SIGNOFF_CONFIG = signoff/sardonyx_are.toml
 
 include flow/flow.mk
 
-.PHONY: test ci model-test latency bench early check-floorplan
+.PHONY: test ci model-test latency bench early check-floorplan check-placed
 
 # Test command of the README, as run by CI: the flow stops at global placement
 ci: test global-place early check-floorplan
@@ -36,10 +36,14 @@ $(LATENCY_WORK)/Vtree_latency_tb: $(LATENCY_FILES)
 	$(VERILATOR) --binary --timing -Wno-fatal -j 4 --top-module tree_latency_tb -Mdir $(LATENCY_WORK) $(LATENCY_FILES)
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
 
 early: global-place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb
 
 check-floorplan: global-place
 	openroad -exit -no_init -python scripts/check_floorplan.py $(FLOW_RESULTS)/3_3_place_gp.odb
+
+# The same check on the legalized placement, where cells in keep-outs are judged too
+check-placed: place
+	openroad -exit -no_init -python scripts/check_floorplan.py $(FLOW_RESULTS)/3_place.odb

@@ -319,6 +319,60 @@ After the core reset ends, the register side sends the whole configuration (one 
 initial credits only after that access has landed. After the register port reset ends, it sends the configuration
 again, and the core takes the new value without returning credits.
 
+Floorplan
+---------
+
+The outline is a 4:1 strip, with the receive packet processor along the north edge, the transmit packet builder
+along the south edge, and the register port, clocks, resets and scan at the west end. The core is sized so that
+cells and macros fill 52% of it at the floorplan. From the synthesis of run 3 (commit f44f225) that gave 88,993 um2,
+a core of 596.6 x 149.2 um, and the floorplan check read 51.3%. The outline is not frozen yet. It will be fixed at
+RTL freeze from the same rule.
+
+.. code-block:: text
+
+    north: rx_* and rx_credit pins over the center column
+   +----+-----------------------------------------------------------------+
+   |    | north band, about 55 um: ingress, run writer band stages, tree  |
+   |west|-----+---+-----+-----+---+-----+-----------+-----+---+-----+---+-|
+   |end |p0   |c0 |p1   |p2   |c1 |p3   |W0  fmt  W1|p4   |c2 |p5   |p6 ...|
+   |    |MY   |   |R0   |MY   |   |R0   |MY      R0 |MY   |   |R0   |MY    |
+   +----+-----+---+-----+-----+---+-----+-----------+-----+---+-----+------+
+    south: tx_* pins under the formatter channel
+
+Each peer's two SRAMs stand in one stack of 93.6 um, flush with the south edge. The macro pins are all on the LEF's
+left edge on M4, so a stack west of its channel is mirrored (MY) and one east of it is not (R0), and both open into a
+28 um channel that holds those two peers' write registers, leaf readers and L1 node. The two window SRAMs face the
+formatter channel (115.9 um) in the center column, with the combine and the root above it. The west end is 36 um
+wide. Macros keep 2 um keep-outs.
+
+Pins are on M5 and M7, which are vertical, so every pin is on a long edge: ingress and credits on the north edge over
+the center column (225.7 to 408.1 um), egress on the south edge under the formatter channel (258.9 to 374.8 um), and
+the register port, clocks, resets and scan ports on the north and south edges within the west end (design review
+R10). Signals route on M2 to M7.
+
+Power grid
+~~~~~~~~~~
+
+The grid is M1 and M2 follow-pins tied up to an M8 and M9 mesh, with each macro's M4 supply pins joined to the mesh
+over the macro. The block's supply pins are its M9 straps. The strap pitch is derived for 3% drop at 160 mW (design
+review R11): 160 mW at 0.7 V is 229 mA, and 3% is 21 mV a rail. M9 straps of 1.6 um over the 149 um height, fed from
+both long edges, allow a pitch of at most 7.83 um, and 7.56 um is taken, which gives an estimated 13.5 mV in the
+straps, 0.13 mV in the rails and 0.24 mV in the via stacks. This estimate has not yet been checked against the
+workload's measured power.
+
+Clocking
+~~~~~~~~
+
+``clk`` enters at the west end of the north edge. The clock tree is not built yet. The plan is a buffered trunk east
+along the north band with a tap above each channel and at the center column, a local tree under each tap, and the
+macro clock pins on an earlier branch of each tap, so that their 50 ps hold is met mostly by skew. ``mgmt_clk`` has a
+small tree in the west end.
+
+The port budgets count from the mean clock arrival at the port registers, which all stand near the center column
+(ingress and credits under the north pins, egress above the south pins). The insertion delay therefore does not
+reduce the 375 ps and 420 ps budgets, but the SmartNIC top must clock the neighbors' registers at the block's mean
+port-register arrival, which the timing model gives.
+
 Scan
 ~~~~
 

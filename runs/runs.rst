@@ -31,23 +31,23 @@ the clock tree exists. Area is standard-cell area without the macros.
    * - 2
      - before cc9b1ba
      - placement, after timing repair
-     - -42.0
-     - -1,362
+     - -37.4
+     - -1,340
      - not run
      - not run
      - not run
-     - 113,290 after buffering
-     - see record
+     - 105,309
+     - 19,211
    * - 3
      - f44f225
-     - placement
-     - see record
-     - see record
+     - placement, after timing repair
+     - -10.0
+     - -69
      - not run
      - not run
      - not run
-     - see record
-     - see record
+     - 108,047
+     - 19,580
 
 Bench and sign-off runs on the RTL:
 
@@ -73,4 +73,5 @@ Bench and sign-off runs on the RTL:
      - 3.879
      - 3.999
 
-Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``, ``b02_workload_throughput.rst``.
+Records: ``r01_first_synthesis.rst`` (run 1), ``r02_first_placement.rst`` (runs 2 and 3),
+``b02_workload_throughput.rst`` (runs B1 and B2).

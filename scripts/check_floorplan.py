@@ -225,13 +225,27 @@ def check_keepouts(check, block, config, facts):
             box = inst.getBBox()
             zones.append((inst.getName(), box.xMin() - halo_x, box.yMin() - halo_y, box.xMax() + halo_x, box.yMax() + halo_y))
     violations = []
-    for inst in block.getInsts():
-        if is_macro(inst) or not inst.isPlaced():
-            continue
-        box = inst.getBBox()
+
+    # Rows stop at every keep-out
+    for row in block.getRows():
+        box = row.getBBox()
         for name, left, bottom, right, top in zones:
             if box.xMin() < right and box.xMax() > left and box.yMin() < top and box.yMax() > bottom:
-                violations.append(f"{inst.getName()} in {name}'s keep-out")
+                violations.append(f"row {row.getName()} in {name}'s keep-out")
+
+    # Cells, once legalized
+    # Global placement leaves cells off the rows, so their positions are judged only on a legal placement.
+    row_origins = {row.getOrigin()[1] for row in block.getRows()}
+    cells = [inst for inst in block.getInsts() if not is_macro(inst) and inst.isPlaced()]
+    off_rows = sum(1 for inst in cells if inst.getLocation()[1] not in row_origins)
+    if off_rows:
+        print(f"     {off_rows} of {len(cells)} cells are off the rows (global placement), so cells in keep-outs are not judged")
+    else:
+        for inst in cells:
+            box = inst.getBBox()
+            for name, left, bottom, right, top in zones:
+                if box.xMin() < right and box.xMax() > left and box.yMin() < top and box.yMax() > bottom:
+                    violations.append(f"{inst.getName()} in {name}'s keep-out")
     macros = [inst for inst in block.getInsts() if is_macro(inst)]
     for index, first in enumerate(macros):
         for second in macros[index + 1:]:

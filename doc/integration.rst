@@ -1,0 +1,29 @@
+Integration notes
+=================
+
+These notes are for the SmartNIC top. They hold for release 1.0 before RTL freeze, so the outline, pin order and
+timing model are not handed over yet.
+
+Clocks and budgets
+------------------
+
+The port budgets of the Sardonyx-ARE interface document (375 ps for ingress and credits, 420 ps for egress, 2.0 ns
+for the register port, 30% of the period for scan) count from the mean clock arrival at the block's port registers.
+The top must balance the neighbors' registers to that arrival, and the block's insertion delay will be given with
+the timing model once the clock tree exists. ``clk`` and ``mgmt_clk`` are asynchronous, and the block needs no
+relation between them.
+
+Resets
+------
+
+``rst_n`` and ``mgmt_rst_n`` may be asserted at any time, each alone or together, for at least 16 ``clk`` cycles and
+4 ``mgmt_clk`` cycles, with both clocks running. The receive packet processor must treat an assertion of ``rst_n`` as
+the loss of every credit and abandon its open chunks and lists.
+
+Neighbors
+---------
+
+The receive packet processor abuts the north edge and drives the ``rx_`` ports from registers, with the credit
+rules of the interface document. The transmit packet builder abuts the south edge. The register port's requester is
+across the die on ``mgmt_clk``. Pins sit on M5 and M7 only, on the long edges, and the pin order will be given to
+both neighbors at RTL freeze.

@@ -21,12 +21,12 @@ GDS, the whole sign-off run, RTL freeze and the late change are still to come.
 | Requirement's root width | 4 entries a cycle | 3.879 and 3.999, see above | same run |
 | Leaf SRAM read to root output | at most 10 cycles | 9 clock edges (root_valid in cycle 10) | `make latency` |
 | Bench runs on RTL | all pass | 11 of 11 | signoff bench, commit ebae4f1 |
-| Cells | about 50,000 (requirement) | 105,366 synthesized | flow synthesis, run 1 |
-| Setup at SS, placed, `func` | WNS no worse than -47 ps at placement | see runs/ | placement run |
+| Cells | about 50,000 (requirement) | 108,047 placed (105,366 synthesized in run 1) | run 3, open |
+| Setup at SS, placed, `func` | WNS no worse than -47 ps at placement | -10.0 ps (TNS -69 ps) | run 3, commit f44f225 |
 | Setup and hold at SS and FF, routed | no violation | not run yet | |
-| SLVT share | at most 28% of cells | not measured yet | |
+| SLVT share | at most 28% of cells | 7.4% at placement | run 3 |
 | Static IR drop | at most 3% per rail | not run yet | |
-| Combine carry loop slack at SS | at least 60 ps | +88.5 ps in unit STA without wires | unit synthesis |
+| Combine carry loop slack at SS | at least 60 ps | +183.9 ps at placement | run 3 |
 
 Open items stand in `signoff/pending` with their figures.
 
@@ -59,6 +59,8 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model tests, the leaf-to-root latency bench, `signoff run signoff/sardonyx_are.toml --only
-lock,design,bench`, the flow through global placement, `signoff run --early` on the placed database and the
-floorplan check. Single stages are `make synth`, `make floorplan`, `make place`, `make latency`, `make bench`.
+lock,design,bench,mutants`, the flow through global placement, `signoff run --early` on the placed database and the
+floorplan check. Single stages are `make synth`, `make floorplan`, `make global-place`, `make place`, `make latency`, `make bench`,
+and `make check-placed` holds the legalized placement to the floorplan plan. A stage is redone when the content of
+its inputs changes.
 Build products go to `build/`.
