@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before the RTL was written by readers who had the requirements and the plan and no part in
 either. Each finding below is a case that fails on the plan as it stood, with the fix now in the specification and
 the test or run that covers it. Findings R1 to R11 come from the first review and S1 to S4 from a second reading of
-the plan.
+the plan. F1 and F2 were found by the project's own runs after the RTL was written. The ring that F1 introduced was
+reviewed in the same way. Its one fault, an empty-list case of S4 in the plan's wording of the credit rule, was
+already closed in the RTL, and the plan now states the rule.
 
 .. list-table::
    :header-rows: 1
@@ -105,5 +107,21 @@ the plan.
      - An empty list sent as one beat without a credit lets a sender issue three end-of-list beats for one peer while
        the block has state for two buffers, so the third is lost and its step never ends
      - high
-     - An empty list is a zero-entry chunk. It needs a credit and holds a buffer until its leaf reader consumes it
+     - An empty list is a zero-entry chunk. It needs a credit and holds one of its leaf reader's three chunk
+       entries until the reader consumes it. A credit is returned only while queued chunks plus outstanding
+       credits stay below three, since an empty chunk takes no ring rows (found again in the review of the ring)
      - Bench runs with empty lists in consecutive steps while an earlier step waits for another peer
+   * - F1
+     - Found in the workload run. With one chunk per SRAM, a step's list of just over 512 entries arrives as two full
+       chunks and a short end-of-list chunk, which holds a whole buffer, so at step ends every peer's buffers are
+       full and the root stalls up to 530 cycles (3.3 entries a cycle)
+     - high
+     - Each peer's two SRAMs form one 128-row ring with chunks packed back to back and rows alternating between the
+       macros, and a credit returns whenever 64 rows are free
+     - ``+test=workload`` against its goal, and the run record of the workload throughput
+   * - F2
+     - Found at the first placement. ``tx_ready`` arrives 420 ps into the cycle and held 290 egress pin register
+       bits through hold multiplexers, -368 ps before repair
+     - medium
+     - The wide pin registers sit behind a clock gate whose enable is the only logic that ``tx_ready`` reaches
+     - Placement timing in the run records

@@ -148,11 +148,11 @@ Ingress
 -------
 
 A beat is taken in every cycle in which ``rx_valid`` is high. There is no ready signal, so flow control is by
-credits. A credit for peer p stands for room for one chunk of up to 256 entries in peer p's storage, and a peer
-holds at most two. After the core reset ends and the configuration has been sent across (see Resets), the block
+credits. A credit for peer p stands for room for one chunk of up to 256 entries in peer p's storage, which is 128
+rows of four entries and three chunk entries, and a peer holds at most two. After the core reset ends and the configuration has been sent across (see Resets), the block
 returns two credits to every peer, as ``rx_credit`` equal to 0xFF in two consecutive cycles. From then on, a credit
 is returned for peer p, as one cycle of ``rx_credit[p]`` high, whenever peer p's storage has room for another whole
-chunk beyond the chunks that its outstanding credits already promise. Since chunks are packed back to back, a credit
+chunk (64 rows and a chunk entry) beyond the chunks that its outstanding credits already promise. Since chunks are packed back to back, a credit
 can come back before a whole chunk has been read when chunks are short. Credits for different peers may be returned
 in the same cycle, and two credits for one peer come in different cycles. A credit may be used from the cycle in
 which its pulse is on ``rx_credit``.

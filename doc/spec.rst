@@ -52,8 +52,8 @@ consumer must be able to take a transfer in every cycle in which it showed ``roo
        each leaf SRAM. Per peer: ``chunk_valid[p]``, ``chunk_buffer[p]`` and ``chunk_row[p]`` (the chunk's first
        row), ``chunk_count[p][8:0]``, ``chunk_eol[p]``, ``write_active``. ``busy``
    * - ``leaf_reader`` (8)
-     - the peer's ``chunk_*``, the writer's ``write_active`` for its two SRAMs, ``read_data0``, ``read_data1``,
-       ``leaf_pop``
+     - the peer's ``chunk_*``, ``write_active[1:0]`` (the writer is writing that SRAM in this cycle, one bit a
+       macro), ``read_data0``, ``read_data1``, ``leaf_pop``
      - ``read_enable[1:0]``, ``read_address[5:0]``, ``buffer_free``, ``leaf_valid``, ``leaf_entry[64:0]``, ``busy``
    * - ``merge_tree``
      - ``leaf_valid[7:0]``, ``leaf_entry[8][64:0]``, ``root_room``
@@ -92,8 +92,9 @@ from the leaf readers are counted back in and sent out on ``rx_credit`` from a r
 r/2, and packs the peer's chunks back to back, each starting on the row after the previous chunk's last. It sends
 each beat east or west along the north band through one register stage above each channel, into that channel's
 write register, which writes one row of one of the channel's four SRAMs. At ``beat_last`` it hands the chunk to the
-leaf reader with its first row, entry count and ``eol`` flag. The row is written at the sixth clock edge after the
-beat is on the pins.
+leaf reader with its first row, entry count and ``eol`` flag, in the same cycle as the chunk's last row write, and
+the leaf reader reads no earlier than the next cycle. The row is written at the sixth clock edge after the beat is on
+the pins.
 
 The first design gave each chunk a whole SRAM. A short end-of-list chunk then held a 256-entry buffer, so at step
 ends every peer's two buffers were full and the root stalled for up to 530 cycles, and the workload ran at 3.3
@@ -105,8 +106,10 @@ Leaf readers
 
 A leaf reader keeps up to three landed chunks in a queue and reads their rows in order into two row registers, each
 behind its own clock gate, and offers one entry a cycle from an output register that already holds the next entry
-when the node pops. It returns a credit (``buffer_free``) whenever 64 ring rows are free beyond those that the
-peer's outstanding credits already promise and a queue entry is free, so a peer never holds more than two credits.
+when the node pops. It returns a credit (``buffer_free``) when 64 ring rows are free beyond the 64 that each outstanding
+credit already promises, and when the queued chunks plus the outstanding credits stay below the queue's three
+entries. Empty chunks take no rows, so the second condition is what bounds a peer that sends empty lists while its
+L1 sibling lags. A peer never holds more than two credits.
 After the last entry of a chunk with ``eol`` it offers one end marker and then moves on to the next step. A
 zero-entry chunk takes no rows.
 
@@ -154,7 +157,9 @@ Leaf-to-root latency
 ~~~~~~~~~~~~~~~~~~~~
 
 The first root tuple after idle, with every leaf starting in the same cycle, is loaded into the root output register
-nine clock edges after the leaf SRAM read, so ``root_valid`` is high ten cycles after the cycle of the read.
+nine clock edges after the leaf SRAM read, so ``root_valid`` is high ten cycles after the cycle of the read. The
+budget counts from the cycle in which the read is issued. A read held for a cycle by a write to the same macro
+starts the count one cycle later.
 
 .. list-table::
    :header-rows: 1
