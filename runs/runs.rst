@@ -72,6 +72,12 @@ Bench and sign-off runs on the RTL:
      - PASS, 15 of 15 bench items
      - 3.879
      - 3.999
+   * - B3
+     - 8521d7c
+     - mutants
+     - PASS, 27 of 30 and 17 of 20, six survivors
+     - n/a
+     - n/a
 
 Records: ``r01_first_synthesis.rst`` (run 1), ``r02_first_placement.rst`` (runs 2 and 3),
-``b02_workload_throughput.rst`` (runs B1 and B2).
+``b02_workload_throughput.rst`` (runs B1 and B2), ``b03_mutants.rst`` (run B3).

@@ -2124,6 +2124,18 @@ package are_bench_pkg;
       build_window_fill(base + 1, 200, 0);
       enqueue_step(CHUNK_RANDOM);
       drain(50000);
+
+      report("CASE rows that hold two to four windows of different dense decisions, thresholds 1 and 2");
+      for (int threshold = 1; threshold <= 2; threshold++) begin
+        write_threshold(threshold);
+        base = random_window_base(200);
+        for (int w = 0; w < 150; w++) begin
+          if ($urandom_range(7, 0) == 0) build_window_fill(base + 24'(w), $urandom_range(256, 5), 10);
+          else build_window_fill(base + 24'(w), $urandom_range(3, 1), 30);
+        end
+        enqueue_step(CHUNK_RANDOM);
+        drain(50000);
+      end
       write_threshold(128);
       check_quiet();
     endtask
