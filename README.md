@@ -11,8 +11,12 @@ sparse. It is one flat ASAP7 block with 18 `fakeram7_64x256` macros, closed with
 
 ## Status
 
-Release 1.0 is not signed off. The RTL, its testbench and the flow through placement are in. Clock tree, routing,
-GDS, the whole sign-off run, RTL freeze and the late change are still to come.
+Release 1.0 is not signed off. The RTL, its testbench and the flow through placement are in, and placement meets
+the trial's timing figure. Clock tree, routing, GDS, the whole sign-off run, RTL freeze and the late change are
+still to come. The cell count is about twice the requirement's 50,000 (see `doc/spec.rst`, Size). The throughput
+figures meet the locked goals of 3.8 and 3.95 against the requirement's root width of 4: random lists cannot keep
+the four L1 nodes, which together supply exactly the root width, from losing a cycle whenever one waits on a full
+FIFO, and the peak run shows that nothing else costs a cycle.
 
 | Target | Bar | Measured | Source |
 |---|---|---|---|
@@ -20,7 +24,8 @@ GDS, the whole sign-off run, RTL freeze and the late change are still to come.
 | Peak throughput, evenly split lists | at least 3.95 entries a cycle (locked goal) | 3.999 | same run |
 | Requirement's root width | 4 entries a cycle | 3.879 and 3.999, see above | same run |
 | Leaf SRAM read to root output | at most 10 cycles | 9 clock edges (root_valid in cycle 10) | `make latency` |
-| Bench runs on RTL | all pass | 11 of 11 | signoff bench, commit ebae4f1 |
+| Bench runs on RTL | all pass | 11 of 11 | signoff bench, commit 1dd25bd |
+| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 17 of 20, six survivors traced in runs/b03_mutants.rst | signoff mutants, run B3 |
 | Cells | about 50,000 (requirement) | 108,047 placed (105,366 synthesized in run 1) | run 3, open |
 | Setup at SS, placed, `func` | WNS no worse than -47 ps at placement | -10.0 ps (TNS -69 ps) | run 3, commit f44f225 |
 | Setup and hold at SS and FF, routed | no violation | not run yet | |
