@@ -385,3 +385,48 @@ The scan ports stand in the RTL, with ``scan_out`` tied low. The flow swaps ever
 to ``SDFHx*`` and stitches 16 chains by placement, chains 0 to 14 on ``clk`` and chain 15 on ``mgmt_clk``. No chain
 mixes clocks or ends on a synchronizer's first stage. Each ``clock_gate`` is an ``ICGx1_ASAP7_75t_R`` with SE tied
 to ``scan_en``.
+
+Verification
+------------
+
+The top-level testbench (``tb/sardonyx_are_tb.sv``) is written from the interface document and checks every egress
+beat against a scoreboard that applies the interface's rules to the lists that the sender model delivered. Its runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+   * - ``workload``
+     - Random lists of eight peers with sparse and dense windows (at least 30% of entries in each kind), the
+       ``entries_per_cycle`` figure and the power activity
+   * - ``peak``
+     - Peer p holds only indices equal to p modulo 8, the ``peak_entries_per_cycle`` figure
+   * - ``reset_core_alone``
+     - ``rst_n`` alone in mid-traffic at its minimum length, a threshold of 200 with windows of fill 150 (R5), the
+       first access after the reset, ``rst_n`` swept across a register read (S2)
+   * - ``reset_mgmt_alone``
+     - The same for ``mgmt_rst_n``, with traffic undisturbed and no credits returned (R5, S2)
+   * - ``reset_both_random_start``
+     - Both resets together at minimum length from a random start state, in mid-traffic and with egress stalled
+   * - ``registers``
+     - Every register, RW1C, clears while counters count, threshold writes as windows open and close, reads during a
+       core reset
+   * - ``protocol_errors``
+     - A beat without a credit, a 257-entry chunk, decreasing and repeated indices, a short middle beat, an illegal
+       ``rx_keep``, ``rx_eol`` without ``rx_last`` (S3)
+   * - ``index_edges``
+     - Index 0 and 0xFFFFFFFF from one peer and all peers with the next step arriving (R2), empty steps (R3, S4),
+       peers ending far apart, wrapping and zero sums
+   * - ``window_edges``
+     - Fills 0, 1, 128, 129, 255 and 256 at thresholds 128, 0, 256, 255 and 511, and rows holding two to four windows
+       with different decisions
+   * - ``window_rates``
+     - Back-to-back windows of 129 (R7), one index in 1,024 (R6), windows of 256 and 4 alternating (S1), each with its
+       rate printed
+   * - ``random_ready``
+     - Random steps and chunking with ``tx_ready`` random and stalls of up to 300 cycles
+
+The leaf-to-root latency bench (``tb/tree_latency_tb.sv``, ``make latency``) covers R1, and the reference model's
+tests (``tests/test_model.py``) check the model against the interface's examples. Not covered yet: gate-level runs,
+coverage, the scan shift simulation and the four-state reset simulation, which come with the first full pass.
