@@ -358,13 +358,19 @@ R10). Signals route on M2 to M7.
 Power grid
 ~~~~~~~~~~
 
-The grid is M1 and M2 follow-pins tied up to M9 straps by stacked vias, with each macro's M4 supply pins joined to the
-straps over the macro. An M8 mesh under the straps was dropped after run 5, whose layout showed the rails' VDD via
-stacks landing inside VSS M8 straps (a VDD to VSS short on M8 in sign-off's routing and LVS checks). The block's supply pins are its M9 straps. The strap pitch is derived for 3% drop at 160 mW (design
-review R11): 160 mW at 0.7 V is 229 mA, and 3% is 21 mV a rail. M9 straps of 1.6 um over the 149 um height, fed from
-both long edges, allow a pitch of at most 7.83 um, and 7.56 um is taken, which gives an estimated 13.5 mV in the
-straps, 0.13 mV in the rails and 0.24 mV in the via stacks. This estimate has not yet been checked against the
-workload's measured power.
+The grid is M1 and M2 follow-pins, M7 straps over stacked vias from the rails, an M8 mesh and M9 straps, with each
+macro's M4 supply pins joined to the M7 straps over the macro. Each via joins two straps of one net in one grid, so no
+stack passes through a strap of the other net. Two earlier grids failed sign-off: with an M8 mesh in a grid of its own,
+the rails' VDD stacks to M9 landed inside VSS M8 straps (a VDD to VSS short on M8 in run 5's routing and LVS checks);
+without it, the stacks from the 18 nm rails up to M9 left M8 pieces under the 40 nm minimum length and V8 cuts off
+their fixed sizes (M8.L.1, V8.W.1, V8.S.1-2 in run 5's drc check). The rails' stacks now end on M7, and the cut
+pitches of the strap vias keep V6, V7 and V8 spacing (45, 45 and 57 nm). The block's supply pins are its M9 straps.
+The strap pitch is derived for 3% drop at 160 mW (design review R11): 160 mW at 0.7 V is 229 mA, and 3% is 21 mV a
+rail. M9 straps of 1.6 um over the 149 um height, fed from both long edges, allow a pitch of at most 7.83 um, and
+7.56 um is taken, which gives an estimated 13.5 mV in the straps. The M8 mesh has the same width and pitch. The M7
+straps are 0.288 um wide at twice that pitch, since M7 also carries signals, which gives an estimated 0.53 mV in the
+rails and at most 0.50 mV in the via stacks (``flow/pdn.tcl`` prints the derivation). This estimate has not yet been
+checked against the workload's measured power.
 
 Clocking
 ~~~~~~~~

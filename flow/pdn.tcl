@@ -1,4 +1,9 @@
-# Power grid, M1 and M2 follow-pins tied to M9 straps
+# Power grid: M1 and M2 follow-pins, M7 straps over stacked vias, an M8 mesh and M9 straps
+#
+# Each via connects two straps of one net in one grid, so that no stack passes through a strap of
+# the other net. The rails' stacks end on M7: a stack from an 18 nm rail up to M9 leaves M8
+# pieces shorter than the 40 nm minimum and V8 cuts off their fixed sizes. Cut pitches keep V6,
+# V7 and V8 spacing legal (45, 45 and 57 nm).
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -21,8 +26,14 @@ set pitch_max [expr {$strap_share * 8.0 * $strap_width * $core_width / ($strap_s
 set pitch [expr {floor($pitch_max / 0.54) * 0.54}]
 set strap_drop [expr {$strap_sheet / $strap_width * $current * $pitch / $core_width * $core_height / 8.0}]
 
+# M7 straps are narrow (0.288 um, an odd multiple of the 32 nm minimum) and at twice the M9
+# pitch, since M7 also carries signals.
+set m7_width 0.288
+set m7_pitch [expr {2 * $pitch}]
+
 # Rails are M1 and M2 follow-pins in parallel (1.268 and 0.832 ohm a square, 18 nm wide), fed
-# from both ends by stacks one pitch apart. Cells draw what the macros leave, 6 mW each.
+# from both ends by stacks one M7 pitch apart. The cut resistances summed for a stack are those
+# of a stack from M2 to M9, which bounds the stack to M7 with the strap vias above it. Cells draw what the macros leave, 6 mW each.
 set macro_count 0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -34,8 +45,8 @@ foreach inst [$block getInsts] {
 set cell_current [expr {max(0.0, $::env(PDN_POWER_MW) - 6.0 * $macro_count) * 1e-3 / $supply}]
 set rail_ohms [expr {1.0 / (0.018 / 1.268 + 0.018 / 0.832)}]
 set rail_current [expr {$cell_current / ($core_width * $core_height - $macro_area) * 0.54}]
-set rail_drop [expr {$rail_ohms * $rail_current * $pitch * $pitch / 8.0}]
-set stack_drop [expr {$rail_current * $pitch * (17.2 * 3 + 11.8 * 2 + 8.2 * 2 + 6.3) / 2.0}]
+set rail_drop [expr {$rail_ohms * $rail_current * $m7_pitch * $m7_pitch / 8.0}]
+set stack_drop [expr {$rail_current * $m7_pitch * (17.2 * 3 + 11.8 * 2 + 8.2 * 2 + 6.3) / 2.0}]
 
 puts "Grid derivation"
 puts [format "  %.0f mW at %.2f V is %.0f mA, limit %.0f%% = %.1f mV a rail" \
@@ -53,17 +64,23 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # Stacked vias from the rails are held to two cuts across, so that the vertical signal layers
-# keep their tracks under each strap. Cut pitches keep V6 and V8 spacing legal.
+# keep their tracks under each M7 strap.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset [expr {$m7_pitch / 8}] \
+    -spacing [expr {$m7_pitch / 2 - $m7_width}]
+add_pdn_stripe -grid core -layer M8 -width $strap_width -pitch $pitch -offset [expr {$pitch / 4}] \
+    -spacing [expr {$pitch / 2 - $strap_width}]
 add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $pitch -offset [expr {$pitch / 4}] \
     -spacing [expr {$pitch / 2 - $strap_width}] -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M2 M7} -max_columns 2 -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Macro pins
-# The SRAMs' M4 supply stripes join the M9 straps that cross them.
+# The SRAMs' M4 supply stripes join the M7 straps that cross them.
 set macro_masters {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -73,4 +90,4 @@ foreach inst [$block getInsts] {
 }
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
     -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
-add_pdn_connect -grid macros -layers {M4 M9} -max_columns 4 -cut_pitch {0.114 0.114}
+add_pdn_connect -grid macros -layers {M4 M7} -max_columns 4 -cut_pitch {0.114 0.114}

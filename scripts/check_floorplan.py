@@ -12,7 +12,7 @@ import odb
 SITE = 0.054
 UTILIZATION_TOLERANCE = 1.0
 SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
-GRID_LAYERS = {"M9"}
+GRID_LAYERS = {"M7", "M8", "M9"}
 RAIL_LAYERS = {"M1", "M2"}
 PIN_LAYERS = {"M5", "M7"}
 SUPPLY_PIN_LAYER = "M9"
