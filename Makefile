@@ -12,7 +12,7 @@ include flow/flow.mk
 .PHONY: test ci model-test latency bench early check-floorplan check-placed
 
 # Test command of the README, as run by CI: the flow stops at global placement
-ci: test global-place early check-floorplan
+ci: test global-place early check-floorplan pin-order-check
 
 test: model-test latency bench
 
@@ -50,16 +50,22 @@ check-placed: place
 
 # Every stage to GDS, the whole sign-off and the own checks; hours, outside CI
 .PHONY: signoff
-signoff: gds clock-report pictures pin-order
+signoff: gds clock-report pictures pin-order-check
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(notdir $(FLOW_WORK)) --record || status=1; \
 	scripts/own_checks.sh $(FLOW_RESULTS) build/own_checks || status=1; \
 	exit $$status
 
-# Pin order page for the neighbors, from the final layout
-.PHONY: pin-order
-pin-order: final
-	openroad -exit -no_init -python scripts/pin_order.py $(FLOW_RESULTS)/6_final.odb doc/pin_order.rst
+# Pin order page for the neighbors
+# Pins are placed with the floorplan and never move after it, so the page is written from global placement.
+.PHONY: pin-order pin-order-check
+pin-order: global-place
+	openroad -exit -no_init -python scripts/pin_order.py $(FLOW_RESULTS)/3_3_place_gp.odb doc/pin_order.rst
+
+# The committed page must match the layout, since the neighbors place their pins from it
+pin-order-check: global-place
+	openroad -exit -no_init -python scripts/pin_order.py $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_WORK)/pin_order.rst
+	diff -u doc/pin_order.rst $(FLOW_WORK)/pin_order.rst
 
 # Pictures for the documents, reduced to 64 colors
 # ImageMagick's convert keeps them small enough to commit.

@@ -328,10 +328,13 @@ Floorplan
 ---------
 
 The outline is a 4:1 strip, with the receive packet processor along the north edge, the transmit packet builder
-along the south edge, and the register port, clocks, resets and scan at the west end. The core is sized so that
-cells and macros fill 52% of it at the floorplan. From the synthesis of run 3 (commit f44f225) that gave 88,993 um2,
-a core of 596.6 x 149.2 um, and the floorplan check read 51.3%. The outline is not frozen yet. It will be fixed at
-RTL freeze from the same rule.
+along the south edge, and the register port, clocks, resets and scan at the west end. The core was sized so that
+cells and macros fill 52% of it at the floorplan, and the outline is frozen with the RTL. The frozen RTL synthesizes
+to 17,632 um2 of cells (scan flops at their own size, synthesis buffers left out) beside 28,010 um2 of macros, which
+at 52% and 4:1 gives a core of 592.542 x 148.230 um on the row and site grid (51.96%) and a die of 593.622 x 149.310 um
+with a 0.54 um margin. The die area is 88,633.7 um2 (``die_area_um2``). ``FLOORPLAN_CORE_SIZE`` in the flow settings
+holds the core size from here on, so a later netlist changes the utilization and never the outline. The pin order
+given to both neighbors is in the pin order page, which ``make pin-order-check`` holds to the layout.
 
 .. code-block:: text
 
@@ -484,3 +487,10 @@ On the layout, ``make signoff`` runs the project's own checks after sign-off. ``
 16 chains of the final netlist and flushes a pattern through each from two start states. ``scripts/xreset_sim.sh``
 runs the final netlist in Icarus from both resets and fails on an unknown control output. ``scripts/check_vt.py``
 holds SLVT to 28% of the cells, and ``scripts/check_floorplan.py`` holds the final layout to the floorplan plan.
+
+RTL freeze
+----------
+
+The RTL of release 1.0 is frozen at commit b2c74c1, together with the outline (Floorplan) and the pin order. Each
+later RTL change needs a reason from a report, a review finding or a failing test, given in its commit message and
+in the design review, and it must keep the outline, the pins and the port timing of the interface document.

@@ -39,6 +39,8 @@ export HOLD_SLACK_MARGIN = 10
 
 # Floorplan
 export FLOORPLAN_UTILIZATION = 52
+# Outline frozen at RTL freeze, as the 52% derivation gave it for the frozen RTL
+export FLOORPLAN_CORE_SIZE = 592.542 148.23
 export FLOORPLAN_ASPECT_RATIO = 4
 export WEST_END_WIDTH = 36
 export LEAF_CHANNEL_WIDTH = 28

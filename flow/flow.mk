@@ -80,8 +80,12 @@ $(STAMPS)/global-route-$(GLOBAL_ROUTE_HASH): | $(STAMPS)/cts-$(CTS_HASH)
 	$(ORFS) do-5_1_grt
 	rm -f $(STAMPS)/global-route-* && touch $@
 
+# Detailed routing takes most of the run, so it gets more threads, pinned like the other stages'
+# so that a run repeats. At 13 threads a first pass of run 5 peaked at 47.5 GB.
+ROUTE_CORES = 12
 $(STAMPS)/route-$(ROUTE_HASH): | $(STAMPS)/global-route-$(GLOBAL_ROUTE_HASH)
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	rm -f $(STAMPS)/route-* && touch $@
 
 $(STAMPS)/final-$(FINAL_HASH): | $(STAMPS)/route-$(ROUTE_HASH)

@@ -38,6 +38,11 @@ were made in the build folder and are not committed. Figures of the good runs co
      - run 3 placement: 686 pins on the north and south edges, 0.200 um deep
      - a copy of the database with ``mgmt_req`` moved to the west edge
      - ``PIN ORDER FAIL mgmt_req is on no long edge (y 60.024 um)``
+   * - ``make pin-order-check``
+     - the global placement of the frozen outline (commit of the RTL freeze): the page written from it matches the
+       committed pin order page, ``diff`` exits 0
+     - a copy of the committed page with ``mgmt_req`` at x 1.000 um in place of 2.844 um
+     - ``diff`` shows the changed row, and make stops with ``Error 1``
    * - ``make latency``
      - 9 clock edges against the limit of 10, ``BENCH PASS``
      - ``LATENCY_ARGS=+max_latency=8``
