@@ -14,6 +14,7 @@ export CLOCK_GATE_MASTER = ICGx4_ASAP7_75t_L
 export SRAM_CLOCK_LEVELS_UP = 2
 
 # Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 
 # Final report

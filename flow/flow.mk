@@ -21,7 +21,7 @@ FLOORPLAN_HOOKS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/plan
 	flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_HOOKS = flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl
 CTS_HOOKS = flow/config_post.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_restitch.tcl flow/clock_nets.tcl
-GLOBAL_ROUTE_HOOKS = flow/config_post.mk flow/grt_post.tcl
+GLOBAL_ROUTE_HOOKS = flow/config_post.mk flow/grt_pre.tcl flow/grt_post.tcl
 ROUTE_HOOKS = flow/config_post.mk
 FINAL_HOOKS = flow/config_post.mk flow/final_pre.tcl
 

@@ -1,0 +1,9 @@
+# Layer capacity for global routing
+
+# Run 5's first detailed routing pass left 34,000 of its 60,451 violations on M2 and 16,000 on M3,
+# while global routing had filled M5, M6 and M7 to only 15%, 14% and 3% under the platform's flat
+# 0.25. Holding more of M2 to M4 back sends longer nets up, where the router has room.
+set_global_routing_layer_adjustment M2 0.6
+set_global_routing_layer_adjustment M3 0.5
+set_global_routing_layer_adjustment M4 0.35
+set_global_routing_layer_adjustment M5-M7 0.2
