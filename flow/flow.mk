@@ -39,7 +39,7 @@ GLOBAL_PLACE_HASH := $(call content_hash,$(FLOORPLAN_HASH),$(PLACE_HOOKS))
 PLACE_HASH := $(call content_hash,$(GLOBAL_PLACE_HASH),$(PLACE_HOOKS))
 CTS_HASH := $(call content_hash,$(PLACE_HASH),$(CTS_HOOKS))
 GLOBAL_ROUTE_HASH := $(call content_hash,$(CTS_HASH),$(GLOBAL_ROUTE_HOOKS))
-ROUTE_HASH := $(call content_hash,$(GLOBAL_ROUTE_HASH),$(ROUTE_HOOKS))
+ROUTE_HASH := $(call content_hash,$(GLOBAL_ROUTE_HASH) $(ROUTE_END_ITERATION),$(ROUTE_HOOKS))
 FINAL_HASH := $(call content_hash,$(ROUTE_HASH),$(FINAL_HOOKS))
 GDS_HASH := $(call content_hash,$(FINAL_HASH),$(FINAL_HOOKS))
 
@@ -82,9 +82,12 @@ $(STAMPS)/global-route-$(GLOBAL_ROUTE_HASH): | $(STAMPS)/cts-$(CTS_HASH)
 
 # Detailed routing takes most of the run, so it gets more threads, pinned like the other stages'
 # so that a run repeats. At 13 threads a first pass of run 5 peaked at 47.5 GB.
+# ROUTE_END_ITERATION stops it early for a trial, with violations left; it names its own stamp.
 ROUTE_CORES = 12
+ROUTE_END_ITERATION ?=
 $(STAMPS)/route-$(ROUTE_HASH): | $(STAMPS)/global-route-$(GLOBAL_ROUTE_HASH)
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) $(if $(ROUTE_END_ITERATION),DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)) \
+		do-5_2_route
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	rm -f $(STAMPS)/route-* && touch $@
 
