@@ -23,9 +23,10 @@ PLACE_HOOKS = flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl
 CTS_HOOKS = flow/config_post.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_restitch.tcl flow/clock_nets.tcl
 GLOBAL_ROUTE_HOOKS = flow/config_post.mk flow/grt_pre.tcl flow/grt_post.tcl
 ROUTE_HOOKS = flow/config_post.mk
+ECO_HOOKS = flow/config_post.mk flow/eco.tcl
 FINAL_HOOKS = flow/config_post.mk flow/final_pre.tcl
 
-.PHONY: synth floorplan global-place place cts global-route route final gds place-report clock-report \
+.PHONY: synth floorplan global-place place cts global-route route eco final gds place-report clock-report \
 	final-report flow-clean
 
 # Each stage's stamp is named by a hash of its inputs' content and the previous stage's hash, so a stage is redone
@@ -40,7 +41,8 @@ PLACE_HASH := $(call content_hash,$(GLOBAL_PLACE_HASH),$(PLACE_HOOKS))
 CTS_HASH := $(call content_hash,$(PLACE_HASH),$(CTS_HOOKS))
 GLOBAL_ROUTE_HASH := $(call content_hash,$(CTS_HASH),$(GLOBAL_ROUTE_HOOKS))
 ROUTE_HASH := $(call content_hash,$(GLOBAL_ROUTE_HASH) $(ROUTE_END_ITERATION),$(ROUTE_HOOKS))
-FINAL_HASH := $(call content_hash,$(ROUTE_HASH),$(FINAL_HOOKS))
+ECO_HASH := $(call content_hash,$(ROUTE_HASH),$(ECO_HOOKS))
+FINAL_HASH := $(call content_hash,$(ECO_HASH),$(FINAL_HOOKS))
 GDS_HASH := $(call content_hash,$(FINAL_HASH),$(FINAL_HOOKS))
 
 synth: $(STAMPS)/synth-$(SYNTH_HASH)
@@ -50,6 +52,7 @@ place: $(STAMPS)/place-$(PLACE_HASH)
 cts: $(STAMPS)/cts-$(CTS_HASH)
 global-route: $(STAMPS)/global-route-$(GLOBAL_ROUTE_HASH)
 route: $(STAMPS)/route-$(ROUTE_HASH)
+eco: $(STAMPS)/eco-$(ECO_HASH)
 final: $(STAMPS)/final-$(FINAL_HASH)
 gds: $(STAMPS)/gds-$(GDS_HASH)
 
@@ -88,10 +91,20 @@ ROUTE_END_ITERATION ?=
 $(STAMPS)/route-$(ROUTE_HASH): | $(STAMPS)/global-route-$(GLOBAL_ROUTE_HASH)
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) $(if $(ROUTE_END_ITERATION),DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)) \
 		do-5_2_route
-	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_drt.odb
 	rm -f $(STAMPS)/route-* && touch $@
 
-$(STAMPS)/final-$(FINAL_HASH): | $(STAMPS)/route-$(ROUTE_HASH)
+# Timing ECO on the routed database (flow/eco.tcl), then fill cells. The router's own database is
+# kept as 5_2_route_drt.odb, so that the ECO starts from it again when only the ECO changes.
+$(STAMPS)/eco-$(ECO_HASH): | $(STAMPS)/route-$(ROUTE_HASH)
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) \
+		$(if $(ROUTE_END_ITERATION),DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)) \
+		run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	grep -qx 'ECO: wrote 5_2_route.odb' $(FLOW_LOGS)/5_2_eco.log
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	rm -f $(STAMPS)/eco-* && touch $@
+
+$(STAMPS)/final-$(FINAL_HASH): | $(STAMPS)/eco-$(ECO_HASH)
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	rm -f $(STAMPS)/final-* && touch $@
 
