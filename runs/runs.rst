@@ -69,6 +69,31 @@ the clock tree exists. Area is standard-cell area without the macros.
      - not routed
      - 122,964
      - 21,991
+   * - 6
+     - b2c74c1 RTL, flow of 17d222e with the route stage and layer adjustments of 0ffc10b
+     - placement, tree, global routing; stopped in the hold repair of global routing when the machine stopped
+     - +0.082 at global routing; -1.02 at the tree
+     - n/a
+     - -45.9 at the tree; -21.5 (TNS -639) when stopped
+     - 0
+     - not routed
+     - 123,838 at the tree
+     - 22,068 at the tree
+   * - 7
+     - 0ffc10b (frozen outline, power grid of ce63d0f)
+     - placement and tree; stopped in the hold repair of global routing when the machine stopped
+     - -22.6 placed, -19.9 at the tree
+     - -55 placed, -39 at the tree
+     - -85.4 at the tree (143 scan inputs under zero); -15.6 (TNS -3,371) when stopped
+     - not read
+     - not routed
+     - 108,345 placed
+     - 19,597 placed
+
+Runs 6 and 7 left no database: the machine that ran them was replaced. Their figures are the flow logs' lines as read
+during the runs. Run 6 showed the layer adjustments of global routing at work (M2 42.07%, M3 41.05%, M4 43.71%, M5
+21.85%, M6 25.80%, M7 5.48% used, 27.35% in all, no overflow). Run 7 showed that hold at the tree is worst on scan
+links from a gated branch of a tap (427 ps) to the ungated registers of the same tap (600 ps).
 
 Bench and sign-off runs on the RTL:
 
