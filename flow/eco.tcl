@@ -1,28 +1,47 @@
-# Timing ECO on the routed database
+# Timing ECO on the routed database, by threshold voltage alone
 #
 # Reads the detailed router's database (5_2_route_drt.odb), times it on wires extracted with the
-# platform's OpenRCX rules at the slow and fast corners, repairs hold and setup with the flow's
-# margins, legalizes only the new and resized cells, reroutes the nets whose pins changed or moved,
-# and writes 5_2_route.odb for the fill and final stages. The log gives slack before and after.
+# platform's OpenRCX rules at the slow and fast corners, and mends the last setup and hold misses by
+# swapping cells between the R, L and SL flavors. The flavors of an ASAP7 cell share one footprint
+# and pin layout, so no wire moves and the routing stays as the router left it: only the implant
+# layers of the swapped cells change.
+#
+# A buffer inserted on a routed database would need a new detailed route: this version's router,
+# started on a routed database, breaks nets it never touched (DRT-0206 on every net of a small
+# test block), and only a route of every net from its guides was clean.
+#
+# Hold: each path under the hold margin at the fast corner gets its cell with the most setup slack
+# (at least ECO_SETUP_GUARD_PS) one flavor slower. Setup: each path under zero at the slow corner
+# gets its slowest cell with at least ECO_HOLD_GUARD_PS of hold slack one flavor faster, while SL
+# cells stay under ECO_SLVT_SHARE of the cells. Passes repeat until none is left or none moves.
+# Registers and clock tree cells keep their flavor. The log gives slack before and after.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_drt.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
-if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
-    set_dont_use $::env(DONT_USE_CELLS)
-}
 if {![env_var_exists_and_non_empty RCX_RULES]} {
     error "ECO: the platform gives no OpenRCX rules (RCX_RULES)"
 }
 set block [ord::get_db_block]
-define_process_corner -ext_model_index 0 X
+set db [ord::get_db]
+
+proc eco_setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+set hold_margin [eco_setting HOLD_SLACK_MARGIN 0]
+set setup_guard [eco_setting ECO_SETUP_GUARD_PS 60]
+set hold_guard [eco_setting ECO_HOLD_GUARD_PS 20]
+set slvt_share [eco_setting ECO_SLVT_SHARE 0.25]
+set max_passes [eco_setting ECO_PASSES 12]
 
 # Parasitics of the routed wires, written and read back so that every corner takes them
-proc eco_extract {stem} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(RESULTS_DIR)/$stem.spef
-    read_spef $::env(RESULTS_DIR)/$stem.spef
-}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_eco.spef
+read_spef $::env(RESULTS_DIR)/5_2_eco.spef
 
 proc eco_report {label} {
     puts "ECO $label: setup worst slack [sta::worst_slack -max] ps over\
@@ -31,110 +50,188 @@ proc eco_report {label} {
     report_tns
     report_worst_slack -max
     report_worst_slack -min
-    report_check_types -max_slew -max_capacitance -max_fanout
 }
 
-# Pins of every signal net, to find the nets that the repair changes
-proc net_signatures {block} {
-    set signatures [dict create]
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+# Flavor of a master: its name without the flavor, and the flavor
+proc eco_flavor {master_name} {
+    if {[regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master_name -> stem flavor]} {
+        return [list $stem $flavor]
+    }
+    return {}
+}
+
+# Cells that may change flavor: combinational standard cells off the clock tree
+proc eco_swappable {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || [$master getType] ne "CORE"} {
+        return 0
+    }
+    if {[llength [eco_flavor [$master getName]]] == 0 || [string match ICG* [$master getName]]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# The same cell one flavor slower or faster, if the kit has it with the same footprint
+proc eco_neighbor_master {inst direction} {
+    set master [$inst getMaster]
+    lassign [eco_flavor [$master getName]] stem flavor
+    set order {SL L R}
+    set index [expr {[lsearch $order $flavor] + ($direction eq "slower" ? 1 : -1)}]
+    if {$index < 0 || $index >= [llength $order]} {
+        return NULL
+    }
+    set other [$::db findMaster "$stem[lindex $order $index]"]
+    if {$other eq "NULL" || [$other getWidth] != [$master getWidth] || [$other getHeight] != [$master getHeight]} {
+        return NULL
+    }
+    return $other
+}
+
+proc eco_swap {inst master} {
+    set from [[$inst getMaster] getName]
+    replace_cell [$inst getName] [$master getName]
+    incr ::eco_swaps($from>[$master getName])
+}
+
+proc eco_slvt_count {} {
+    set count 0
+    set total 0
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE"} {
             continue
         }
+        incr total
+        if {[string match *_SL [[$inst getMaster] getName]]} {
+            incr count
+        }
+    }
+    return [list $count $total]
+}
+
+# Output pins of the swappable cells on each path under a slack, with the worst setup and hold
+# slack through each pin. The paths give only names: a slack read while paths are held would
+# update the timing graph under them, and a swap would too.
+proc eco_candidates {min_max slack_max} {
+    set paths {}
+    foreach path_end [find_timing_paths -path_delay $min_max -slack_max $slack_max \
+                          -group_path_count 1000000 -endpoint_path_count 1] {
         set pins {}
-        foreach iterm [$net getITerms] {
-            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        }
-        foreach bterm [$net getBTerms] {
-            lappend pins [$bterm getName]
-        }
-        dict set signatures [$net getName] [lsort $pins]
-    }
-    return $signatures
-}
-
-eco_extract 5_2_eco_before
-eco_report "before repair"
-
-# Cells and nets as routed
-set masters [dict create]
-set places [dict create]
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-    dict set places [$inst getName] [$inst getLocation]
-}
-set signatures_before [net_signatures $block]
-
-global_route -start_incremental
-repair_timing_helper
-
-# Only new and resized cells move
-set locked {}
-set unplaced 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    } elseif {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-        incr unplaced
-    }
-}
-puts "ECO: [llength $locked] cells locked, $unplaced new or resized cells to legalize"
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Nets whose pins changed or moved lose their wires
-set moved [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $places $name] || [dict get $places $name] ne [$inst getLocation]
-        || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-        dict set moved $name 1
-    }
-}
-set signatures_after [net_signatures $block]
-set rerouted 0
-dict for {name pins} $signatures_after {
-    set changed [expr {![dict exists $signatures_before $name] || [dict get $signatures_before $name] ne $pins}]
-    if {!$changed} {
-        foreach pin $pins {
-            if {[dict exists $moved [lindex [split $pin /] 0]]} {
-                set changed 1
-                break
+        foreach pin [[$path_end path] pins] {
+            set pin_name [get_full_name $pin]
+            if {[string first / $pin_name] >= 0 && [get_property $pin direction] eq "output"} {
+                lappend pins $pin_name
             }
         }
+        lappend paths $pins
     }
-    if {$changed} {
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+    set candidates {}
+    foreach pins $paths {
+        set cells {}
+        foreach pin_name $pins {
+            set inst [$::block findInst [file dirname $pin_name]]
+            if {$inst eq "NULL" || ![eco_swappable $inst]} {
+                continue
+            }
+            set pin [get_pins $pin_name]
+            lappend cells [list [$inst getName] [get_property $pin slack_max] [get_property $pin slack_min]]
         }
-        incr rerouted
+        lappend candidates $cells
+    }
+    return $candidates
+}
+
+proc eco_hold_pass {} {
+    set moved 0
+    set touched [dict create]
+    set candidates [eco_candidates min $::hold_margin]
+    foreach cells $candidates {
+        set best NULL
+        set best_slack $::setup_guard
+        foreach cell $cells {
+            lassign $cell name setup hold
+            set inst [$::block findInst $name]
+            if {[dict exists $touched $name] || [eco_neighbor_master $inst slower] eq "NULL"} {
+                continue
+            }
+            if {[string is double -strict $setup] && $setup > $best_slack} {
+                set best $inst
+                set best_slack $setup
+            }
+        }
+        if {$best ne "NULL"} {
+            dict set touched [$best getName] 1
+            eco_swap $best [eco_neighbor_master $best slower]
+            incr moved
+        }
+    }
+    puts "ECO hold pass: [llength $candidates] endpoints under $::hold_margin ps, $moved cells one flavor slower"
+    return $moved
+}
+
+proc eco_setup_pass {} {
+    set moved 0
+    set touched [dict create]
+    lassign [eco_slvt_count] slvt total
+    set candidates [eco_candidates max 0]
+    foreach cells $candidates {
+        set best NULL
+        set best_rank -1
+        foreach cell $cells {
+            lassign $cell name setup hold
+            set inst [$::block findInst $name]
+            set other [eco_neighbor_master $inst faster]
+            if {[dict exists $touched $name] || $other eq "NULL"} {
+                continue
+            }
+            if {[string match *_SL [$other getName]] && $slvt + 1 > $::slvt_share * $total} {
+                continue
+            }
+            if {![string is double -strict $hold] || $hold < $::hold_guard} {
+                continue
+            }
+            # Slowest flavor first
+            set rank [lsearch {SL L R} [lindex [eco_flavor [[$inst getMaster] getName]] 1]]
+            if {$rank > $best_rank} {
+                set best $inst
+                set best_rank $rank
+            }
+        }
+        if {$best ne "NULL"} {
+            set other [eco_neighbor_master $best faster]
+            if {[string match *_SL [$other getName]]} {
+                incr slvt
+            }
+            dict set touched [$best getName] 1
+            eco_swap $best $other
+            incr moved
+        }
+    }
+    puts "ECO setup pass: [llength $candidates] endpoints under 0 ps, $moved cells one flavor faster"
+    return $moved
+}
+
+eco_report "before repair"
+array set ::eco_swaps {}
+for {set pass 1} {$pass <= $max_passes} {incr pass} {
+    set moved [eco_setup_pass]
+    incr moved [eco_hold_pass]
+    if {$moved == 0} {
+        break
     }
 }
-puts "ECO: [dict size $moved] cells new, resized or moved; $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-# The same router settings as the route stage
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route {*}$route_args
-if {![design_is_routed]} {
-    error "ECO: nets left unrouted"
+puts "ECO: flavor swaps by master"
+foreach key [lsort [array names ::eco_swaps]] {
+    puts [format "    %-48s %6d" $key $::eco_swaps($key)]
 }
-
-eco_extract 5_2_eco_after
+lassign [eco_slvt_count] slvt total
+puts [format "ECO: %d of %d cells SL (%.2f%%)" $slvt $total [expr {100.0 * $slvt / $total}]]
 eco_report "after repair"
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

@@ -94,12 +94,10 @@ $(STAMPS)/route-$(ROUTE_HASH): | $(STAMPS)/global-route-$(GLOBAL_ROUTE_HASH)
 	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_drt.odb
 	rm -f $(STAMPS)/route-* && touch $@
 
-# Timing ECO on the routed database (flow/eco.tcl), then fill cells. The router's own database is
-# kept as 5_2_route_drt.odb, so that the ECO starts from it again when only the ECO changes.
+# Timing ECO on the routed database by flavor swaps (flow/eco.tcl), then fill cells. The router's
+# own database is kept as 5_2_route_drt.odb, so that an ECO change starts from it again.
 $(STAMPS)/eco-$(ECO_HASH): | $(STAMPS)/route-$(ROUTE_HASH)
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) \
-		$(if $(ROUTE_END_ITERATION),DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)) \
-		run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 	grep -qx 'ECO: wrote 5_2_route.odb' $(FLOW_LOGS)/5_2_eco.log
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	rm -f $(STAMPS)/eco-* && touch $@
