@@ -437,6 +437,19 @@ in order along the chain's band, since neighbors on different leaves need hold b
 placement that took the endpoints with negative hold slack before repair from 10,057 to 1,498. No chain mixes clocks or ends
 on a synchronizer stage. Each clock gate has its SE pin tied to ``scan_en``.
 
+Timing closure
+~~~~~~~~~~~~~~
+
+Setup is repaired after placement, setup and hold at the slow and fast corners once the tree is built, and again
+on the global routing's parasitics, with a hold margin of 15 ps from the tree on. The last misses on the routed
+database are mended by an ECO stage (``make eco``, ``flow/eco.tcl``) that only swaps cells between the R, L and SL
+flavors, which share footprint and pins, so that no wire moves: one flavor slower for hold where the path's cell has
+60 ps of setup slack to spare, one flavor faster for setup where it has 20 ps of hold slack, SL held under 25% of the
+cells, registers and the clock tree left as they are. Its timing is on OpenRCX parasitics of the routed wires. A
+buffer inserted after detailed routing would need the whole block routed again: the installed router, started a
+second time on a routed database, broke nets that no change had touched (DRT-0206), with or without changes, on the
+flow's own small test block.
+
 Verification
 ------------
 
