@@ -80,7 +80,8 @@ The test command, which CI runs through `.ci/run`:
 It runs the model tests, the leaf-to-root latency bench, `signoff run signoff/sardonyx_are.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database
 and the floorplan check. Single stages are `make synth`, `make floorplan`, `make global-place`, `make place`,
-`make cts`, `make global-route`, `make route`, `make final` and `make gds`. `make latency` and `make bench` run the
+`make cts`, `make global-route`, `make route`, `make eco` (the flavor-swap timing ECO on the routed database),
+`make final` and `make gds`. `make latency` and `make bench` run the
 benches, and `make check-placed` holds the legalized placement to the floorplan plan. A stage is redone when the
 content of its inputs changes.
 
