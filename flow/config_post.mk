@@ -21,12 +21,7 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl
 
 # Scan chains stitched again on the tree (flow/scan_restitch.tcl)
-# Leaves go on a chain in clock arrival classes of 40 ps, latest first. Run 7's tree put 143 scan
-# inputs under zero hold slack at the fast corner before repair, the worst on links from a gated
-# branch (427 ps) to the ungated registers of the same tap (600 ps), where three hold buffers a
-# link were not enough. A 40 ps class keeps a rising link to some 25 ps at the fast corner.
 export SCAN_RESTITCH = 1
-export SCAN_LATENCY_CLASS_PS = 40
 
 # Hold margin from the tree on
 # Hold found at global routing costs a routing update per move, so the tree's repair leaves more

@@ -16,61 +16,6 @@ proc order_leaves {leaves} {
     return $ordered
 }
 
-# Leaves of a band in latency classes, the latest class first
-# A shift link runs from a register to the next one on the chain. Where the next register's clock
-# arrives later than the launching one's, the link needs hold buffers for the difference, and the
-# tree gives leaves under one tap arrivals up to some 170 ps apart (a gated branch early, the
-# ungated registers late). Each class of SCAN_LATENCY_CLASS_PS is swept out and back along the
-# band in turn, latest first, so a link climbs at most one class width and every link between
-# classes falls. With a class width of zero the band is swept once, as placement ordered it.
-proc order_leaves_by_latency {leaves width} {
-    if {$width <= 0.0} {
-        return [order_leaves $leaves]
-    }
-    set latest [lindex [lsort -real -decreasing -index 4 $leaves] 0 4]
-    set classes [dict create]
-    foreach leaf $leaves {
-        dict lappend classes [expr {int(floor(($latest - [lindex $leaf 4]) / $width))}] $leaf
-    }
-    set ordered {}
-    foreach class [lsort -integer [dict keys $classes]] {
-        lappend ordered {*}[order_leaves [dict get $classes $class]]
-    }
-    return $ordered
-}
-
-# Clock arrival at a register's clock pin at the slow corner, in ps, from the propagated tree
-proc clock_arrival {inst} {
-    set pin [get_pins -quiet "[$inst getName]/CLK"]
-    if {$pin eq ""} {
-        error "scan chains again: no clock pin on [$inst getName] in the timing graph"
-    }
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival]} {
-        error "scan chains again: no clock arrival at [$inst getName]/CLK ($arrival)"
-    }
-    return $arrival
-}
-
-# Links whose next leaf is clocked later than the one before it, by more than a bound
-proc rising_links {ordered latency bound} {
-    set count 0
-    set worst 0.0
-    set previous ""
-    foreach leaf $ordered {
-        set key [lindex $leaf 0]
-        if {$previous ne ""} {
-            set rise [expr {[dict get $latency $key] - [dict get $latency $previous]}]
-            set worst [expr {max($worst, $rise)}]
-            if {$rise > $bound} {
-                incr count
-            }
-        }
-        set previous $key
-    }
-    return [list $count $worst]
-}
-
 # Buffer of a scan port, placed at its pin
 proc scan_port_buffer {bterm name} {
     set block [ord::get_db_block]
@@ -146,34 +91,20 @@ proc restitch_scan_chains {} {
         incr total
     }
 
-    # Clock arrivals on the built tree, with the clock wires as the tree stage estimated them
-    set_wire_rc -clock -layer M5
-    estimate_parasitics -placement
-    set_propagated_clock [all_clocks]
-    set class_width 0.0
-    if {[info exists ::env(SCAN_LATENCY_CLASS_PS)] && $::env(SCAN_LATENCY_CLASS_PS) ne ""} {
-        set class_width [expr {double($::env(SCAN_LATENCY_CLASS_PS))}]
-    }
-
-    # Leaf centroids and mean clock arrivals
+    # Leaf centroids
     set core_leaves {}
     set mgmt_leaves {}
     set core_count 0
-    set latency [dict create]
     dict for {key insts} $leaves {
         set sum_x 0.0
         set sum_y 0.0
-        set sum_arrival 0.0
         foreach inst $insts {
             lassign [$inst getLocation] x y
             set sum_x [expr {$sum_x + $x}]
             set sum_y [expr {$sum_y + $y}]
-            set sum_arrival [expr {$sum_arrival + [clock_arrival $inst]}]
         }
         set count [llength $insts]
-        dict set latency $key [expr {$sum_arrival / $count}]
-        set entry [list $key [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count \
-            [expr {$sum_arrival / $count}]]
+        set entry [list $key [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count]
         if {[lindex $key 0] eq "clk"} {
             lappend core_leaves $entry
             incr core_count $count
@@ -211,12 +142,7 @@ proc restitch_scan_chains {} {
     foreach entry $chains {
         lassign $entry domain band
         set registers {}
-        set ordered [order_leaves_by_latency $band $class_width]
-        lassign [rising_links [order_leaves $band] $latency 20.0] swept_count swept_worst
-        lassign [rising_links $ordered $latency 20.0] count worst
-        puts [format "Scan chains again: chain %2d, leaf links rising over 20 ps: %d (worst %.1f ps),\
-            %d (worst %.1f ps) in one sweep" $index $count $worst $swept_count $swept_worst]
-        foreach leaf $ordered {
+        foreach leaf [order_leaves $band] {
             lassign $leaf key direction
             set by_x {}
             foreach inst [dict get $leaves $key] {
