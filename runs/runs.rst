@@ -90,6 +90,27 @@ the clock tree exists. Area is standard-cell area without the macros.
      - 108,345 placed
      - 19,597 placed
 
+   * - 8
+     - 8d2cee0 (flow of 0ffc10b through global routing; route stage and ECO of 8d2cee0)
+     - placement, tree, global routing; detailed routing started, see its record
+     - +0.021 at global routing; -22.6 placed, -19.9 at the tree
+     - 0 at global routing
+     - 15 ps margin met at global routing; -85.4 at the tree
+     - 0
+     - see its record
+     - 128,341 at global routing
+     - 22,444 at global routing
+   * - 9
+     - run 8's placement, the tree with scan chains in clock arrival classes (e619f36, reverted in edea1e9)
+     - tree; global routing stopped on congestion after the repair of slew (GRT-0116)
+     - -425.2 at the tree, on two scan inputs
+     - -641 at the tree
+     - +12.0 at the tree, with 10,580 hold buffers
+     - overflow after repair
+     - not routed
+     - n/a
+     - n/a
+
 Runs 6 and 7 left no database: the machine that ran them was replaced. Their figures are the flow logs' lines as read
 during the runs. Run 6 showed the layer adjustments of global routing at work (M2 42.07%, M3 41.05%, M4 43.71%, M5
 21.85%, M6 25.80%, M7 5.48% used, 27.35% in all, no overflow). Run 7 showed that hold at the tree is worst on scan
@@ -144,5 +165,5 @@ Bench and sign-off runs on the RTL:
      - 3.999
 
 Records: ``r01_first_synthesis.rst`` (run 1), ``r02_first_placement.rst`` (runs 2 and 3), ``r04_first_tree.rst``
-(run 4), ``r05_tree_to_gds.rst`` (run 5 and sign-off runs S5a and S5b, with ``signoff.csv`` from S5b), ``o01_own_checks.rst`` (own checks on bad inputs),
+(run 4), ``r08_first_detailed_route.rst`` (runs 8 and 9), ``r05_tree_to_gds.rst`` (run 5 and sign-off runs S5a and S5b, with ``signoff.csv`` from S5b), ``o01_own_checks.rst`` (own checks on bad inputs),
 ``b02_workload_throughput.rst`` (runs B1 and B2), ``b03_mutants.rst`` (run B3).

@@ -1,0 +1,84 @@
+Runs 8 and 9: the frozen RTL and outline through global routing
+================================================================
+
+Run 8 is the whole flow from a clean build folder on the frozen RTL (commit b2c74c1), the frozen outline and the
+power grid of commit ce63d0f, with the flow of commit 0ffc10b through global routing. Its figures are the flow
+logs' own lines (``build/flow/logs``) and the clock figures of ``make clock-report``. Run 9 took run 8's placement
+through a tree whose scan chains were stitched in clock arrival classes (commit e619f36, reverted in edea1e9).
+Both ran on six threads each, side by side.
+
+Placement
+---------
+
+The same placement as run 7, to the picosecond, since the inputs are the same: global placement in 5 minutes,
+``repair_design`` in 30 minutes (8,282 buffers in 2,150 nets), then setup repair from -635.3 ps over 3,462 endpoints
+to -22.64 ps (TNS -55.16 ps) in 74 minutes. The placement stage took 1 hour 45 minutes, most of the run's time
+before routing.
+
+Clock tree, run 8
+-----------------
+
+The tree took 30 minutes, 26 of them in repair at both corners. Before repair 1,177 endpoints failed setup, and
+5,064 failed hold at the fast corner. Repair left setup at -19.91 ps (TNS -39.05 ps) and the worst hold at
+-85.41 ps, with 1,799 hold buffers (the flow's count). Slow corner, ``func``, placement parasitics with the tree's
+wires on M5 (``make clock-report``):
+
+.. code-block:: text
+
+    clk clock_gate                        172 sinks  min   567.9  mean   654.4  max   713.7  spread  145.8 ps
+    clk gated_register                  19528 sinks  min   728.8  mean   779.7  max   827.1  spread   98.4 ps
+    clk register                         9223 sinks  min   768.6  mean   806.9  max   910.8  spread  142.3 ps
+    clk sram                               18 sinks  min   713.1  mean   752.8  max   809.3  spread   96.2 ps
+    mgmt_clk register                      97 sinks  min   152.6  mean   154.3  max   155.8  spread    3.2 ps
+    clk port registers, all               577 sinks  min   779.1  mean   784.7  max   817.4  spread   38.4 ps
+    Mean register arrival for the port budgets: clk 739.0 ps, mgmt_clk 146.9 ps
+
+The port registers arrive 40 to 78 ps after the mean register arrival, which is more than the 47 ps (5% of the
+period) that sign-off allows at the port registers. Sign-off has not judged it yet on a routed layout.
+
+Clock tree, run 9
+-----------------
+
+The chains were stitched again on the tree with the leaves of each band taken in classes of 40 ps of clock
+arrival, latest first, each class swept out and back along the band. The stitching printed, per chain, the links
+from one leaf to a later-clocked one by more than 20 ps: 0 to 11 links a chain, the worst 35.6 ps, where one sweep
+would have had 0 to 26, the worst 137.8 ps. Repair then met hold everywhere at the tree (worst +12.03 ps against
+run 8's -85.41 ps) but inserted 10,580 hold buffers against run 8's 1,799, and two scan inputs stayed 425 ps short
+of setup at the functional clock (TNS -640.8 ps): the class sweeps added long links across the band. Global routing
+itself had no overflow (27.35% used), but after the repair of 257 slew violations (477 buffers) the incremental
+global route stopped with congestion (GRT-0116). The class sweep was taken back out. Bounding the links' length,
+for example classes within each tap's column, is the next thing to try.
+
+Global routing, run 8
+---------------------
+
+No overflow on any layer, 26.88% of the routing resource used (M2 42.24%, M3 40.59%, M4 43.42%, M5 21.04%, M6
+25.82%, M7 4.92%), 1,684,696 um of wire. The layer adjustments of ``flow/grt_pre.tcl`` moved wire from M2 to M4 up
+to M5 and M6 against run 5 (M2 30.5%, M3 34.6%, M4 27.8%, M5 15.2%, M6 14.0%, M7 3.3% at the flat 0.25).
+
+The repair of slew inserted 296 buffers in 167 nets. Setup repair on the global routing parasitics took 1,389
+failing endpoints to none (+0.021 ps). Hold repair found 2,092 endpoints under its 15 ps margin and met the margin
+everywhere (the worst at 15.001 ps) with 872 hold buffers; for its first 1,200 moves the worst stayed at -7.05 ps on
+``u_run_writer.leaf_write_data[791]``'s scan input. Repair took 94 of the stage's 114 minutes. The database has
+128,341 cells besides taps and 22,444 um2 of cell area, 52% of the core with the macros at global placement.
+
+Detailed routing, run 8
+-----------------------
+
+Detailed routing started on twelve threads with a stop after the first pass (``ROUTE_END_ITERATION=1``), a trial to
+see where the first pass leaves violations with the new layer adjustments. It was still in pin access when this
+record was written, and no routed database, ECO or sign-off of run 8 exists yet.
+
+ECO stage
+---------
+
+The flavor-swap ECO (``make eco``) ran on the flow's small test block, where it read its own paths again after each
+pass (one version that swapped while holding the found paths crashed OpenSTA) and made 34 swaps. On run 8's global
+routing database, with placement parasitics in place of the extraction that needs routed wires, it ran as a trial
+of its size; see below.
+
+What is open
+------------
+
+Detailed routing to the end, then the ECO, the GDS and the whole sign-off with the own checks on a routed layout.
+The port registers' clock arrival against the mean, and the signoff/pending rows, which still describe run 5.

@@ -9,25 +9,36 @@ sparse. It is one flat ASAP7 block with 18 `fakeram7_64x256` macros, closed with
 
 ![Placed layout](doc/images/placement.png)
 
-Routing congestion of run 5 at global routing (no overflow):
+Routing congestion of run 8 at global routing (no overflow; darker is fuller, the center column over the formatter
+channel and the north band are the fullest):
 
 ![Congestion at global routing](doc/images/congestion.png)
 
 ## Status
 
-Release 1.0 is not signed off. The RTL, its testbench and the flow to GDS are in (`make gds`), with a clock trunk,
-scan chains stitched again on the tree and repair at both corners. Run 5 took the run 3 placement through the tree
-and global routing with no overflow and no setup or hold miss at the flow's own global-routing timing, but its
-detailed routing was stopped after the first pass (60,451 violations), so the GDS has no signal wires. Its whole
-sign-off run (S5b, on corrected net names) passed 14 checks, among them gatesim, equiv, rtl, crossings, grid, macros
-and mutants, and failed routing, LVS and every timing check for want of routed nets, DRC on the power grid's via
-stacks to M9, and structure on 25 unread register port bits, which are allowed since. The runs also found and fixed
-a VDD to VSS short on M8, two netlist name clashes and a merge of the reset synchronizers. Open: a detailed route to
-the end on a new placement of the current RTL and power grid, the power grid's via stacks, every timing check, RTL
-freeze, the outline and the pin order. The cell count is about twice the requirement's 50,000 (the specification,
-Size). The throughput figures meet the locked goals of 3.8 and 3.95 against the requirement's root width of 4:
-random lists cannot keep the four L1 nodes, which together supply exactly the root width, from losing a cycle
-whenever one waits on a full FIFO, and the peak run shows that nothing else costs a cycle.
+Release 1.0 is not signed off. The RTL is frozen (commit b2c74c1) with the outline
+(593.622 x 149.310 um, `die_area_um2` 88,633.7) and the pin order (`doc/pin_order.rst`). The flow runs to GDS
+(`make gds`) with a clock trunk, scan chains stitched again on the tree, repair at both corners, global routing
+with held-back lower layers, and a timing ECO on the routed database that only swaps cells between Vt flavors, so
+that no wire moves (`make eco`, the specification's Timing closure).
+
+Run 8 (the frozen RTL and outline, the current power grid) reached global routing with no overflow, setup met
+(+0.021 ps) and the 15 ps hold margin met at the flow's own global-routing timing, with 128,341 cells. Its detailed
+routing was started as a trial that stops after the first pass, and it had not ended when this status was written:
+no run has a routed layout yet, so every timing check of sign-off, routing, LVS and DRC on routed wires are still
+open. The latest whole sign-off run is S5b on run 5 (no signal wires): it passed 14 checks, among them gatesim,
+equiv, rtl, crossings, grid, macros and mutants, and failed routing, LVS and every timing check for want of routed
+nets and DRC on the power grid's via stacks to M9, whose grid has been replaced since. The rows in `signoff/pending`
+still carry run 5's figures. Run 9 tried scan chains stitched in clock arrival classes: hold at the tree was met, but
+the longer scan links overflowed global routing after repair, so it was taken back out (record
+`runs/r08_first_detailed_route.rst`).
+
+Known weaknesses: the port registers arrive 40 to 78 ps after the mean register arrival on run 8's tree (sign-off
+allows 47 ps); placement takes 1 hour 45 minutes and global routing's repair 94 minutes; the cell count is about
+twice the requirement's 50,000 (the specification, Size). The throughput figures meet the locked goals of 3.8 and
+3.95 against the requirement's root width of 4: random lists cannot keep the four L1 nodes, which together supply
+exactly the root width, from losing a cycle whenever one waits on a full FIFO, and the peak run shows that nothing
+else costs a cycle.
 
 | Target | Bar | Measured | Source |
 |---|---|---|---|
@@ -38,11 +49,11 @@ whenever one waits on a full FIFO, and the peak run shows that nothing else cost
 | Bench runs on RTL | all pass | 15 of 15 items (11 runs) | same run |
 | Line and branch coverage of the RTL | at least 90% | 100% (1,046 lines, 441 branches) | same run |
 | Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 17 of 20, six survivors traced in the run B3 record | signoff mutants, run B3 |
-| Cells | about 50,000 (requirement) | 108,076 synthesized, 122,964 in run 5's final layout | sign-off S5b and run 5, open |
-| Setup at SS, placed, `func` | WNS no worse than -47 ps at placement | -10.0 ps (TNS -69 ps) | run 3, commit f44f225 |
-| Setup at SS, global routing, `func` | no violation at sign-off | +0.104 ps after repair, hold margin of 15 ps met | run 5, flow's own timing |
-| Global routing overflow | none | 0, 21.47% of the resource used | run 5 |
-| Setup and hold at SS and FF, routed | no violation | not reached: no run is routed to the end | run 5, sign-off S5b |
+| Cells | about 50,000 (requirement) | 108,076 synthesized, 128,341 at global routing | sign-off S5b; run 8, commit 0ffc10b; open |
+| Setup at SS, placed, `func` | WNS no worse than -47 ps at placement | -22.64 ps (TNS -55.16 ps) | run 8, commit 0ffc10b |
+| Setup at SS, global routing, `func` | no violation at sign-off | +0.021 ps after repair, hold margin of 15 ps met | run 8, flow's own timing |
+| Global routing overflow | none | 0, 26.88% of the resource used | run 8 |
+| Setup and hold at SS and FF, routed | no violation | not reached: no run is routed to the end | runs 5 and 8 |
 | SLVT share | at most 28% of cells | 7.25% of 122,964 cells | run 5, `scripts/check_vt.py` |
 | Static IR drop | at most 3% per rail | not reached (sign-off S5b stopped for want of routed nets), 13.5 mV estimated | |
 | Combine carry loop slack at SS | at least 60 ps | +183.9 ps at placement | run 3 |
