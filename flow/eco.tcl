@@ -13,7 +13,8 @@
 # Hold: each path under the hold margin at the fast corner gets its cell with the most setup slack
 # (at least ECO_SETUP_GUARD_PS) one flavor slower. Setup: each path under zero at the slow corner
 # gets its slowest cell with at least ECO_HOLD_GUARD_PS of hold slack one flavor faster, while SL
-# cells stay under ECO_SLVT_SHARE of the cells. Passes repeat until none is left or none moves.
+# cells stay under ECO_SLVT_SHARE of the cells. Passes repeat until none is left or none moves, and a
+# pass that leaves the other check with more endpoints under zero or a worse worst slack is taken back.
 # Registers and clock tree cells keep their flavor. The log gives slack before and after.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -98,6 +99,30 @@ proc eco_swap {inst master} {
     set from [[$inst getMaster] getName]
     replace_cell [$inst getName] [$master getName]
     incr ::eco_swaps($from>[$master getName])
+    lappend ::eco_pass_swaps [list [$inst getName] $from [$master getName]]
+}
+
+# A pass stands only if it leaves the other check no worse: no more endpoints under zero and no worse
+# worst slack. The guards read each pin's slack over all corners as the timer gives it, so a pass
+# that costs the other side anyway is taken back whole.
+proc eco_guarded {pass other} {
+    set count [sta::endpoint_violation_count $other]
+    set worst [sta::worst_slack -$other]
+    set ::eco_pass_swaps {}
+    set moved [$pass]
+    set count_after [sta::endpoint_violation_count $other]
+    set worst_after [sta::worst_slack -$other]
+    if {$moved > 0 && ($count_after > $count || $worst_after < $worst - 0.01)} {
+        foreach swap [lreverse $::eco_pass_swaps] {
+            lassign $swap name from to
+            replace_cell $name $from
+            incr ::eco_swaps($from>$to) -1
+        }
+        puts "ECO: $pass taken back: $other endpoints under zero $count -> $count_after,\
+            worst $worst -> $worst_after ps"
+        return 0
+    }
+    return $moved
 }
 
 proc eco_slvt_count {} {
@@ -220,15 +245,17 @@ proc eco_setup_pass {} {
 eco_report "before repair"
 array set ::eco_swaps {}
 for {set pass 1} {$pass <= $max_passes} {incr pass} {
-    set moved [eco_setup_pass]
-    incr moved [eco_hold_pass]
+    set moved [eco_guarded eco_setup_pass min]
+    incr moved [eco_guarded eco_hold_pass max]
     if {$moved == 0} {
         break
     }
 }
 puts "ECO: flavor swaps by master"
 foreach key [lsort [array names ::eco_swaps]] {
-    puts [format "    %-48s %6d" $key $::eco_swaps($key)]
+    if {$::eco_swaps($key) > 0} {
+        puts [format "    %-48s %6d" $key $::eco_swaps($key)]
+    }
 }
 lassign [eco_slvt_count] slvt total
 puts [format "ECO: %d of %d cells SL (%.2f%%)" $slvt $total [expr {100.0 * $slvt / $total}]]
