@@ -72,10 +72,17 @@ record was written, and no routed database, ECO or sign-off of run 8 exists yet.
 ECO stage
 ---------
 
-The flavor-swap ECO (``make eco``) ran on the flow's small test block, where it read its own paths again after each
-pass (one version that swapped while holding the found paths crashed OpenSTA) and made 34 swaps. On run 8's global
-routing database, with placement parasitics in place of the extraction that needs routed wires, it ran as a trial
-of its size; see below.
+The flavor-swap ECO (``make eco``) ran on the flow's small test block, where it reads its own paths again after
+each pass (a first version that swapped while holding the found paths crashed OpenSTA) and made 34 swaps. On run 8's
+global routing database, with placement parasitics in place of the extraction that needs routed wires, it ran as a
+trial of its size (128,290 cells, about 15 minutes, 4 GB). Under those parasitics the database read -35.5 ps of setup
+over 44 endpoints and -85.3 ps of hold over 1,675 endpoints, far from the flow's own global-routing view, so the
+figures judge the stage, not the layout. Setup passes took the setup misses from 44 endpoints to one (the worst
+path has no cell left to speed up within the guards). Hold passes made 1,088 cells one flavor slower but left the
+worst hold where it was: the worst paths are scan links whose hold buffers are already of the slowest flavor. Hold
+endpoints under zero rose from 1,675 to 1,757, which the guards should have prevented, so each pass is now taken
+back whole when it leaves the other check worse (commit 9a8ad07). The ECO cannot add a hold buffer: misses that
+flavors cannot mend need the repair before routing.
 
 What is open
 ------------
