@@ -65,9 +65,24 @@ everywhere (the worst at 15.001 ps) with 872 hold buffers; for its first 1,200 m
 Detailed routing, run 8
 -----------------------
 
-Detailed routing started on twelve threads with a stop after the first pass (``ROUTE_END_ITERATION=1``), a trial to
-see where the first pass leaves violations with the new layer adjustments. It was still in pin access when this
-record was written, and no routed database, ECO or sign-off of run 8 exists yet.
+Detailed routing ran on twelve threads as a trial with an early stop (``ROUTE_END_ITERATION=1``, which lets the
+router run its passes 0 and 1). Pin access took about 10 minutes. The first pass took 38 minutes 51 seconds, peaked
+at 47.1 GB, and ended with 42,574 violations (run 5: 60,451), by layer and kind:
+
+.. code-block:: text
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0      0    540      0    412      0    154      0     40      0
+    EOL                  0      0   1307      0    205      0    287      0     53      0     21      0      4
+    Metal Spacing      594      0    710      0    666      0    807      0    514      0    790      0     12
+    Recheck             51      0   9114      0   6356      0   2226      0    495      0     76      0     16
+    Short                0      2   1908     86    862     25    488     69    331      7    314      1      5
+    eolKeepOut           0      0  10308      0    763      0   1328      0    409      0    206      0     12
+
+    Total wire length = 1392342 um (M2 170078, M3 343295, M4 329469, M5 225710, M6 272884, M7 50902)
+
+M2 still holds half of the violations, most of them end-of-line keep-outs and rechecks next to the cells' pins.
+The second pass was running when this record was written; no routed database, ECO or sign-off of run 8 exists yet.
 
 ECO stage
 ---------
