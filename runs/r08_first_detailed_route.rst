@@ -82,7 +82,8 @@ at 47.1 GB, and ended with 42,574 violations (run 5: 60,451), by layer and kind:
     Total wire length = 1392342 um (M2 170078, M3 343295, M4 329469, M5 225710, M6 272884, M7 50902)
 
 M2 still holds half of the violations, most of them end-of-line keep-outs and rechecks next to the cells' pins.
-The second pass was running when this record was written; no routed database, ECO or sign-off of run 8 exists yet.
+The second pass reached 20% of its windows in 11 minutes 40 seconds, with the count at 32,154, and was stopped
+there, since it could not end in this session. No routed database, ECO or sign-off of run 8 exists.
 
 ECO stage
 ---------

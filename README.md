@@ -24,8 +24,8 @@ that no wire moves (`make eco`, the specification's Timing closure).
 
 Run 8 (the frozen RTL and outline, the current power grid) reached global routing with no overflow, setup met
 (+0.021 ps) and the 15 ps hold margin met at the flow's own global-routing timing, with 128,341 cells. Its detailed
-routing, a trial that stops after two passes, left 42,574 violations after the first pass (run 5: 60,451) and had not
-ended when this status was written: no run has a routed layout yet, so every timing check of sign-off, routing, LVS and DRC on routed wires are still
+routing, a trial that stops after two passes, left 42,574 violations after the first pass (run 5: 60,451); its second pass was stopped
+at 20% since it could not end in the session: no run has a routed layout yet, so every timing check of sign-off, routing, LVS and DRC on routed wires are still
 open. The latest whole sign-off run is S5b on run 5 (no signal wires): it passed 14 checks, among them gatesim,
 equiv, rtl, crossings, grid, macros and mutants, and failed routing, LVS and every timing check for want of routed
 nets and DRC on the power grid's via stacks to M9, whose grid has been replaced since. The rows in `signoff/pending`
