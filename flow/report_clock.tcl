@@ -17,14 +17,18 @@ if {[info exists ::env(CLOCK_REPORT_SPEF)]} {
 
 set block [ord::get_db_block]
 
-# Clock arrival at a register's clock pin, in ps
+# Clock arrival at a register's clock pin in ps, midway between early and late (the derates
+# apart), which is how the port budgets' mean register arrival is taken
 proc clock_arrival {pin_name} {
     set pin [get_pins $pin_name]
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
-        error "no clock arrival at $pin_name"
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    foreach arrival [list $early $late] {
+        if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+            error "no clock arrival at $pin_name"
+        }
     }
-    return $arrival
+    return [expr {($early + $late) / 2.0}]
 }
 
 proc spread {label values} {
@@ -91,7 +95,7 @@ foreach inst [$block getInsts] {
     }
     dict lappend kinds "$clock $kind" [clock_arrival "[$inst getName]/$pin_name"]
 }
-puts "Clock arrival at the slow corner, func"
+puts "Clock arrival at the slow corner, func, midway between early and late"
 foreach key [lsort [dict keys $kinds]] {
     spread $key [dict get $kinds $key]
 }
@@ -132,6 +136,7 @@ foreach {label values} [list \
     set port_values [concat $port_values $values]
 }
 spread "clk port registers, all" $port_values
+set port_values [lsort -real $port_values]
 
 # Buffers
 set clock_buffers 0
@@ -147,6 +152,9 @@ foreach inst [$block getInsts] {
 puts "Clock buffers $clock_buffers, hold buffers $hold_buffers"
 
 # The port budgets' reference, midway between early and late over all registers
+set clk_mean [mean_clock_arrival clk]
 puts [format "Mean register arrival for the port budgets: clk %.1f ps, mgmt_clk %.1f ps" \
-    [mean_clock_arrival clk] [mean_clock_arrival mgmt_clk]]
+    $clk_mean [mean_clock_arrival mgmt_clk]]
+puts [format "Port registers against that mean: %+.1f to %+.1f ps" \
+    [expr {[lindex $port_values 0] - $clk_mean}] [expr {[lindex $port_values end] - $clk_mean}]]
 report_clock_latency -clock {clk mgmt_clk}

@@ -33,8 +33,24 @@ wires on M5 (``make clock-report``):
     clk port registers, all               577 sinks  min   779.1  mean   784.7  max   817.4  spread   38.4 ps
     Mean register arrival for the port budgets: clk 739.0 ps, mgmt_clk 146.9 ps
 
-The port registers arrive 40 to 78 ps after the mean register arrival, which is more than the 47 ps (5% of the
-period) that sign-off allows at the port registers. Sign-off has not judged it yet on a routed layout.
+These arrivals are late ones, with the 5% late derate, while the mean register arrival for the port budgets lies
+midway between early and late. Compared so, the port registers seemed 40 to 78 ps late, more than the 47 ps (5% of
+the period) that sign-off allows. ``make clock-report`` now takes every arrival midway between early and late, as the
+mean is taken, and on the same database it reads:
+
+.. code-block:: text
+
+    clk gated_register                  19528 sinks  min   683.8  mean   730.5  max   775.5  spread   91.7 ps
+    clk register                         9223 sinks  min   720.8  mean   756.9  max   855.4  spread  134.6 ps
+    clk sram                               18 sinks  min   669.7  mean   708.3  max   762.4  spread   92.7 ps
+    clk port registers, all               577 sinks  min   730.2  mean   735.2  max   766.7  spread   36.6 ps
+    Mean register arrival for the port budgets: clk 739.0 ps, mgmt_clk 146.9 ps
+    Port registers against that mean: -8.8 to +27.8 ps
+
+So the port registers lie within 30 ps of the mean on the tree's database with placement parasitics. Sign-off's
+clocks check has not judged it yet on a routed layout. The tree's hold repair inserted 1,799 buffers by its own count
+(RSZ-0032), while 10,287 instances carry a name starting with ``hold`` after it; run 9's 10,580 is the flow's count
+as well, where both figures agree.
 
 Clock tree, run 9
 -----------------
@@ -104,4 +120,4 @@ What is open
 ------------
 
 Detailed routing to the end, then the ECO, the GDS and the whole sign-off with the own checks on a routed layout.
-The port registers' clock arrival against the mean, and the signoff/pending rows, which still describe run 5.
+The signoff/pending rows, which still describe run 5.

@@ -33,8 +33,10 @@ still carry run 5's figures. Run 9 tried scan chains stitched in clock arrival c
 the longer scan links overflowed global routing after repair, so it was taken back out (record
 `runs/r08_first_detailed_route.rst`).
 
-Known weaknesses: the port registers arrive 40 to 78 ps after the mean register arrival on run 8's tree (sign-off
-allows 47 ps); placement takes 1 hour 45 minutes and global routing's repair 94 minutes; the cell count is about
+On run 8's tree the port registers lie -8.8 to +27.8 ps from the mean register arrival
+(`make clock-report`, arrivals midway between early and late as the mean is taken, placement parasitics).
+
+Known weaknesses: placement takes 1 hour 45 minutes and global routing's repair 94 minutes; the cell count is about
 twice the requirement's 50,000 (the specification, Size). The throughput figures meet the locked goals of 3.8 and
 3.95 against the requirement's root width of 4: random lists cannot keep the four L1 nodes, which together supply
 exactly the root width, from losing a cycle whenever one waits on a full FIFO, and the peak run shows that nothing
