@@ -116,8 +116,54 @@ endpoints under zero rose from 1,675 to 1,757, which the guards should have prev
 back whole when it leaves the other check worse (commit 9a8ad07). The ECO cannot add a hold buffer: misses that
 flavors cannot mend need the repair before routing.
 
+Detailed routing to the end, run 8
+----------------------------------
+
+The same global routing database was then routed to the end (``make route``, twelve threads, the router's default
+of passes), from 02:57 to 06:13 (3 hours 15 minutes 45 seconds, peak 47.8 GB). Passes 0 to 3 took 39, 59, 40 and
+19 minutes; the rest took seconds to three minutes each. Violations after each pass, as the log counts them:
+
+.. code-block:: text
+
+    pass 0: 42,574    pass 1: 4,650    pass 2: 2,684    pass 3: 48    passes 4 and 5: 11    later: 8 to 10, last 8
+
+    [INFO DRT-0199]   Number of violations = 8.
+    Viol/Layer          M4
+    Metal Spacing        8
+    Total wire length = 1388077 um.
+    [INFO ANT-0002] Found 0 net violations.
+    [INFO ANT-0001] Found 0 pin violations.
+
+The eight markers left (``5_route_drc.rpt``) are one in each leaf's first SRAM (``u_leaf_sram_pN_b0``), each
+between the macro and the wire on its ``read_data1[0]`` pin, all at y = 47.376 um on M4: the same pin of the same
+master in the same orientation, so a matter of that pin's access rather than of congestion. Sign-off's DRC decides
+whether they are real.
+
+ECO, run 8
+----------
+
+``make eco`` read the router's database, extracted it with the platform's OpenRCX rules (131,385 nets) and timed it at
+the slow and fast corners in one session. It took about 7 minutes.
+
+.. code-block:: text
+
+    ECO before repair: setup worst slack -31.68 ps over 108 endpoints under zero, hold worst slack -19.36 ps over 2 endpoints
+    ECO setup pass: 108 endpoints under 0 ps, 103 cells one flavor faster
+    ECO hold pass: 3045 endpoints under 15 ps, 16 cells one flavor slower
+    ECO setup pass: 51 endpoints under 0 ps, 51 cells one flavor faster
+    ECO hold pass: 3041 endpoints under 15 ps, 2 cells one flavor slower
+    ECO setup pass: 5 endpoints under 0 ps, 5 cells one flavor faster
+    ECO hold pass: 3039 endpoints under 15 ps, 0 cells one flavor slower
+    ECO setup pass: 0 endpoints under 0 ps, 0 cells one flavor faster
+    ECO: 9488 of 128290 cells SL (7.40%)
+    ECO after repair: setup worst slack 0.047 ps over 0 endpoints under zero, hold worst slack -19.36 ps over 2 endpoints
+
+No pass was taken back. Setup at the flow's own view met after 159 flavor swaps; the two hold endpoints under zero
+(worst -19.36 ps) found no cell on their paths with the setup slack the guard asks for, and stay. These are the
+flow's figures with several corners in one session; sign-off's timing is the judge.
+
 What is open
 ------------
 
-Detailed routing to the end, then the ECO, the GDS and the whole sign-off with the own checks on a routed layout.
-The signoff/pending rows, which still describe run 5.
+The GDS and the whole sign-off with the own checks on the routed layout, and the signoff/pending rows, which still
+describe run 5.
