@@ -136,8 +136,12 @@ of passes), from 02:57 to 06:13 (3 hours 15 minutes 45 seconds, peak 47.8 GB). P
 
 The eight markers left (``5_route_drc.rpt``) are one in each leaf's first SRAM (``u_leaf_sram_pN_b0``), each
 between the macro and the wire on its ``read_data1[0]`` pin, all at y = 47.376 um on M4: the same pin of the same
-master in the same orientation, so a matter of that pin's access rather than of congestion. Sign-off's DRC decides
-whether they are real.
+master in the same orientation, so a matter of that pin's access rather than of congestion. The floorplan stacks
+each leaf's second SRAM right on its first (``flow/macros.tcl``: y = south + bank x height), and y = 47.376 um is the
+joint: the second SRAM's ``rd_out[0]`` pin lies 48 nm above its lower edge, beside the first SRAM's M4 obstruction,
+which reaches that edge. A gap between the two SRAMs of a leaf, or another orientation of the upper one, should take
+the markers away; it changes the floorplan, so it waits for the next full run. Sign-off's DRC decides whether the
+markers are real.
 
 ECO, run 8
 ----------
