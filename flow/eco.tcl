@@ -1,7 +1,7 @@
 # Timing ECO on the routed database, by threshold voltage alone
 #
 # Reads the detailed router's database (5_2_route_drt.odb), times it on wires extracted with the
-# platform's OpenRCX rules at the slow and fast corners, and mends the last setup and hold misses by
+# platform's OpenRCX rules (flow/eco_extract.tcl, a session of its own) at the slow and fast corners, and mends the last setup and hold misses by
 # swapping cells between the R, L and SL flavors. The flavors of an ASAP7 cell share one footprint
 # and pin layout, so no wire moves and the routing stays as the router left it: only the implant
 # layers of the swapped cells change.
@@ -20,9 +20,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_drt.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
-if {![env_var_exists_and_non_empty RCX_RULES]} {
-    error "ECO: the platform gives no OpenRCX rules (RCX_RULES)"
-}
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -38,10 +35,8 @@ set hold_guard [eco_setting ECO_HOLD_GUARD_PS 20]
 set slvt_share [eco_setting ECO_SLVT_SHARE 0.25]
 set max_passes [eco_setting ECO_PASSES 12]
 
-# Parasitics of the routed wires, written and read back so that every corner takes them
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_2_eco.spef
+# Parasitics of the routed wires, extracted in a session of its own (flow/eco_extract.tcl): this
+# session writes the database, and extraction would drop the router's patch wires from it.
 read_spef $::env(RESULTS_DIR)/5_2_eco.spef
 
 proc eco_report {label} {

@@ -23,7 +23,7 @@ PLACE_HOOKS = flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl
 CTS_HOOKS = flow/config_post.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_restitch.tcl flow/clock_nets.tcl
 GLOBAL_ROUTE_HOOKS = flow/config_post.mk flow/grt_pre.tcl flow/grt_post.tcl
 ROUTE_HOOKS = flow/config_post.mk
-ECO_HOOKS = flow/config_post.mk flow/eco.tcl
+ECO_HOOKS = flow/config_post.mk flow/eco_extract.tcl flow/eco.tcl
 FINAL_HOOKS = flow/config_post.mk flow/final_pre.tcl
 
 .PHONY: synth floorplan global-place place cts global-route route eco final gds place-report clock-report \
@@ -97,6 +97,9 @@ $(STAMPS)/route-$(ROUTE_HASH): | $(STAMPS)/global-route-$(GLOBAL_ROUTE_HASH)
 # Timing ECO on the routed database by flavor swaps (flow/eco.tcl), then fill cells. The router's
 # own database is kept as 5_2_route_drt.odb, so that an ECO change starts from it again.
 $(STAMPS)/eco-$(ECO_HASH): | $(STAMPS)/route-$(ROUTE_HASH)
+	rm -f $(FLOW_RESULTS)/5_2_eco.spef
+	$(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract
+	grep -qx 'ECO: wrote 5_2_eco.spef' $(FLOW_LOGS)/5_2_eco_extract.log
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 	grep -qx 'ECO: wrote 5_2_route.odb' $(FLOW_LOGS)/5_2_eco.log
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc

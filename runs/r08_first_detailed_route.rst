@@ -166,8 +166,118 @@ No pass was taken back. Setup at the flow's own view met after 159 flavor swaps;
 (worst -19.36 ps) found no cell on their paths with the setup slack the guard asks for, and stay. These are the
 flow's figures with several corners in one session; sign-off's timing is the judge.
 
+Own checks, run 8
+-----------------
+
+``scripts/own_checks.sh`` on run 8's final database, beside sign-off: ``SCAN SHIFT PASS`` (16 chains, 1,903 to 1,931
+registers on ``clk`` and 125 on ``mgmt_clk``, 229 s), ``XRESET PASS`` (initial credits complete in cycle 26 after
+release), ``VT CHECK PASS`` (SLVT 7.39% of 128,341 cells), ``FLOORPLAN CHECK PASS`` (16 chains cover all 28,846
+scan registers, one clock each, none ending on a synchronizer's first stage; utilization at the floorplan 51.97%) and
+``BENCH PASS`` (latency), ending ``OWN CHECKS PASS``.
+
+Sign-off S8
+-----------
+
+``signoff run signoff/sardonyx_are.toml -j 12 -D flow=flow --record`` on run 8's GDS, both modes, every corner, the
+checkout at commit febccea (the RTL of b2c74c1). The tool's lines, notes and long locations cut:
+
+.. code-block:: text
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 58 s
+    PASS  structure    7 of 7 items passed, 76 s
+    PASS  coverage     3 of 3 items passed, 76 s
+    PASS  design       14 of 14 items passed, 76 s
+    PASS  bench        15 of 15 items passed, 78 s
+    PASS  equiv        6 of 6 items passed, 239 s
+    PASS  crossings    6 of 6 items passed, 305 s
+    PASS  mutants      2 of 2 items passed, 349 s
+    PASS  gatesim      22 of 22 items passed, 868 s
+    PASS  rtl          6 of 6 items passed, 979 s
+    FAIL  power        4 of 5 items passed, 1333 s
+            fail pending/*: nothing fails under the pending row sardonyx_are:power: remove the row
+    OPEN  lvs          6 of 7 items passed, 1437 s
+            fail gds/wires: 19 wires, vias or pins of the database are missing from the GDS: on M2 at 320.334 2.115 um, ...
+    OPEN  drc          2 of 9 items passed, 1438 s
+            fail gds/wires: (the same 19)
+            fail rule/M2.S.2: 2 of 'Min. spacing between two M2' edges, when one edge is > 36 nm : 25nm' ...
+            fail rule/M2.S.6: 446 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+            fail rule/M3.S.6: 2845 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+            fail rule/M4.S.2: 8 of 'Min. horizontal spacing between M4 : 40nm' ...
+            fail rule/V1.M2.EN.2: 54253 of 'enclosure of V1 by M2 on one side : 5nm' ...
+            fail rule/V1.S.3: 37 of 'Min. corner-to-corner spacing between two V1 instances—both without a 5 nm M2 end-cap : 30nm' ...
+            note: the deck ran on 180 of the die's 900 windows; --seed draws others
+    PASS  grid         7 of 7 items passed, 1451 s
+    PASS  placement    4 of 4 items passed, 1462 s
+    PASS  macros       7 of 7 items passed, 1462 s
+    OPEN  electrical   7 of 13 items passed, 1792 s
+            fail slew/func/SS: 236 pins over; worst _110308_/A 0.4054 ns (at most 0.32), ...
+            fail slew/func/TT: 33 pins over; worst _116240_/A1 0.3421 ns (at most 0.32), ...
+            fail slew/func/FF: 47 pins over; worst _116240_/A1 0.3681 ns (at most 0.32), ...
+            (shift: the same three)
+    FAIL  parasitics   3 of 4 items passed, 1796 s
+            fail pending/*: nothing fails under the pending row sardonyx_are:parasitics: remove the row
+    OPEN  slack        42 of 48 items passed, 1805 s
+            fail hold/func/SS: -0.024323 ns (at least 0), scan_in[6] to u_run_writer.channel[0].band_data[176]$_DFF_P_/SI; 1 of 62602 endpoints miss
+            fail hold/func/TT: -0.016161 ns (at least 0), scan_in[6] to ...; 1 of 62602 endpoints miss
+            fail hold/func/FF: -0.013187 ns (at least 0), scan_in[6] to ...; 3 of 62602 endpoints miss, by 0.01483 ns in all
+            (shift: the same three)
+    FAIL  corners      11 of 12 items passed, 1805 s
+            fail pending/*: nothing fails under the pending row sardonyx_are:corners: remove the row
+    FAIL  exceptions   3 of 4 items passed, 3150 s
+            fail pending/*: nothing fails under the pending row sardonyx_are:exceptions: remove the row
+    OPEN  clocks       13 of 16 items passed, 3152 s
+            fail port_skew/func/SS/clk: 0.061836 ns (at most 0.047059), u_merge_tree.g_level1[0].u_node.out_tuple[25]$_SDFFCE_PP0P_/CLK at 0.7654, mean 0.7035; 7 of 601 port registers over
+            fail slew/func/TT: 103.57 ps (at most 60), u_leaf_reader_p4.g_slot[0].slot_data[50]$_DFF_P_/CLK; 2 of 28880 pins over
+            (shift: the same slew)
+    FAIL  constrained  19 of 20 items passed, 3152 s
+            fail pending/*: nothing fails under the pending row sardonyx_are:constrained: remove the row
+    FAIL  sdc          21 of 22 items passed, 3153 s
+            fail pending/*: nothing fails under the pending row sardonyx_are:sdc: remove the row
+    OPEN  ir           0 of 2 items passed, 3548 s
+            fail drop/VSS: 7.0883 % (at most 3), 49.6 mV at clkbuf_0_clock_tap_net_4_regs (534.708, 71.82)
+            fail drop/VDD: 8.3509 % (at most 3), 58.5 mV at clkbuf_2_3_0_clock_tap_net_3_regs (462.294, 85.59)
+    OPEN  routing      5 of 22 items passed, 5095 s
+            fail rules/Corner_Spacing/M2: 936 ...    M3: 8000    M4: 4670    M5: 1393    M6: 41    M7: 4
+            fail rules/Min_Area/M2: 39834 ...        M3: 2606    M4: 3463    M5: 2414    M6: 183
+            fail rules/Lef58EolKeepOut/M3: 9, M4: 18; rules/Lef58SpacingEndOfLine/M3: 3, M4: 6
+            fail rules/Metal_Spacing/M3: 3; M4: 9 (among them the eight SRAM joints)
+            note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: bench_entries_per_cycle=3.879 bench_peak_entries_per_cycle=3.999 synth_cells=1.0853e+05 die_area_um2=88634 core_area_um2=87833 cell_area_um2=22444 wire_length_um=1.3881e+06 power_mw=180.46 period_ns=0.94118 setup_slack_ns=4.7e-05 hold_slack_ns=-0.024323 timed_endpoints=1.2603e+05 exceptions=10 excepted_endpoints=216 max_delays_ns=14.941
+    SIGNOFF FAIL sardonyx_are (not signed off): 15 passed; failed: power, corners, parasitics, sdc, constrained, exceptions; open: routing, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run took 85 minutes. The mutant survivors of this draw are 6, 21, 26, 96 and 108 (the draw's numbers differ
+from run B3's).
+
+Setup is met at every corner in both modes. Six checks failed only on their pending rows from run 5, which had
+nothing left to excuse; those rows are removed. What the misses say, as read from the reports:
+
+- Hold: the one path starts at ``scan_in[6]``, whose input delay counts from a register near the mean arrival
+  (654 ps early at SS), and passes two BUFx2 of the R flavor (``hold14382``, ``scan_in_buffer_6``) to the scan input
+  of a register at the west tap, clocked at 769 ps. Both buffers are of the slowest flavor, so the flavor ECO had
+  nothing to swap; a hold buffer before routing is needed.
+- Slew: the pins over 320 ps lie on data nets whose real wires load their drivers more than the estimate that repair
+  used before routing. The flavor ECO does not look at slew yet; a faster flavor of each driver is a candidate.
+- IR: the worst points are clock tree buffers (BUFx24, switching every cycle) in the east leaf channels, where the
+  M1 and M2 rails reach the nearest M7 strap through a long run; the grid was sized for 160 mW spread evenly.
+- DRC: the V1.M2.EN.2 markers are 18 x 18 nm cuts on the M2 track positions, at stacks of a V1 and a V2 over the
+  cells' pins whose M2 is a landing of 28 x 18 nm (checked on one window's GDS); that landing is also under M2's
+  minimum area of 0.000666 um2 in the technology LEF. The router's own check reported none of these, and sign-off's
+  routing check names the cause: no wire has a patch. The ECO stage extracted parasitics in the session that then
+  wrote ``5_2_route.odb``, and OpenROAD's extraction drops the router's patch wires, which extend such landings to
+  the minimum area. The minimum-area, corner-spacing and end-of-line markers of the DRC and routing checks follow
+  from that. The ECO now extracts in a session of its own (``flow/eco_extract.tcl``) and the swapping session reads
+  the written parasitics without extracting; that has not yet been rerun through sign-off.
+- gds/wires: at the first of the 19 places, the GDS has the M2 wire starting 3 nm to the right of the database's
+  point, beside a scan flop's own M2; the other 18 were not looked at.
+
 What is open
 ------------
 
-The GDS and the whole sign-off with the own checks on the routed layout, and the signoff/pending rows, which still
-describe run 5.
+The misses of sign-off S8 (signoff/pending): hold on one scan input, port register skew, clock and data slew,
+static IR drop, the DRC markers at via landings and the 19 shapes missing from the GDS. The next full run takes
+the fixes that need a new layout: a gap between each leaf's stacked SRAMs, straps or spread clock buffers in the leaf
+channels, and hold margin on the scan inputs; the ECO may gain a slew pass.

@@ -92,12 +92,12 @@ the clock tree exists. Area is standard-cell area without the macros.
 
    * - 8
      - 8d2cee0 (flow of 0ffc10b through global routing; route stage and ECO of 8d2cee0)
-     - placement, tree, global routing; detailed routing started, see its record
-     - +0.021 at global routing; -22.6 placed, -19.9 at the tree
-     - 0 at global routing
-     - 15 ps margin met at global routing; -85.4 at the tree
+     - GDS: detailed routing to the end, flavor ECO, fill; sign-off S8
+     - met at SS, TT and FF in sign-off S8; +0.047 after the ECO in the flow's view; +0.021 at global routing
+     - 0 in sign-off S8
+     - -24.3 at SS on one scan input in sign-off S8; -19.36 in the flow's view after the ECO
      - 0
-     - see its record
+     - 8 M4 markers in the router's check; sign-off S8 DRC fails (V1.M2.EN.2 and others)
      - 128,341 at global routing
      - 22,444 at global routing
    * - 9
@@ -163,7 +163,13 @@ Bench and sign-off runs on the RTL:
      - PASS, 15 of 15 bench items (11 runs and 4 figures), 1,046 of 1,046 lines and 441 of 441 branches
      - 3.879
      - 3.999
+   * - S8
+     - febccea
+     - whole sign-off of run 8, both modes, every corner
+     - FAIL, 15 passed; setup met everywhere, hold on one scan input, port skew, slew, IR, DRC and routing open; six checks failed only on stale pending rows
+     - 3.879
+     - 3.999
 
 Records: ``r01_first_synthesis.rst`` (run 1), ``r02_first_placement.rst`` (runs 2 and 3), ``r04_first_tree.rst``
-(run 4), ``r08_first_detailed_route.rst`` (runs 8 and 9), ``r05_tree_to_gds.rst`` (run 5 and sign-off runs S5a and S5b, with ``signoff.csv`` from S5b), ``o01_own_checks.rst`` (own checks on bad inputs),
+(run 4), ``r08_first_detailed_route.rst`` (runs 8 and 9, sign-off S8, whose figures are in ``signoff.csv``), ``r05_tree_to_gds.rst`` (run 5 and sign-off runs S5a and S5b, ), ``o01_own_checks.rst`` (own checks on bad inputs),
 ``b02_workload_throughput.rst`` (runs B1 and B2), ``b03_mutants.rst`` (run B3).
