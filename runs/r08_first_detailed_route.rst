@@ -179,7 +179,7 @@ Sign-off S8
 -----------
 
 ``signoff run signoff/sardonyx_are.toml -j 12 -D flow=flow --record`` on run 8's GDS, both modes, every corner, the
-checkout at commit febccea (the RTL of b2c74c1). The tool's lines, notes and long locations cut:
+checkout at commit bfcfb01 (the RTL of b2c74c1). The tool's lines, notes and long locations cut:
 
 .. code-block:: text
 

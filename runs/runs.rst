@@ -164,7 +164,7 @@ Bench and sign-off runs on the RTL:
      - 3.879
      - 3.999
    * - S8
-     - febccea
+     - bfcfb01
      - whole sign-off of run 8, both modes, every corner
      - FAIL, 15 passed; setup met everywhere, hold on one scan input, port skew, slew, IR, DRC and routing open; six checks failed only on stale pending rows
      - 3.879

@@ -30,7 +30,7 @@ SRAMs, with no antenna violation. The ECO on extracted wires took setup from -31
 with 159 flavor swaps, and left two hold endpoints under zero (-19.36 ps) in the flow's own view.
 
 The whole sign-off run S8 (`signoff run signoff/sardonyx_are.toml -j 12 --record`, both modes, every corner, on
-run 8's GDS, with the checkout at commit febccea) took 85 minutes and ended `SIGNOFF FAIL` with 15 checks passed:
+run 8's GDS, with the checkout at commit bfcfb01) took 85 minutes and ended `SIGNOFF FAIL` with 15 checks passed:
 lock, size, structure, coverage, design, bench, equiv, crossings, mutants, gatesim, rtl, grid, placement, macros and
 goals. Power, parasitics, corners, sdc, constrained and exceptions passed every item of their own and failed only on
 their run 5 pending rows, which had nothing left to excuse and are gone. Setup is met at SS, TT and FF in `func` and `shift`. What fails,
