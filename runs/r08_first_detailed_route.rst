@@ -274,6 +274,16 @@ nothing left to excuse; those rows are removed. What the misses say, as read fro
 - gds/wires: at the first of the 19 places, the GDS has the M2 wire starting 3 nm to the right of the database's
   point, beside a scan flop's own M2; the other 18 were not looked at.
 
+ECO stage mended, run 8
+-----------------------
+
+``make eco`` ran again on the same router's database with the extraction in a session of its own
+(``flow/eco_extract.tcl``). It made the same 159 swaps with the same figures (setup +0.047 ps, two hold endpoints at
+-19.36 ps in the flow's view). A count of the patch records (``dbWireDecoder`` RECT) on the first 20,001 nets, taken
+with a one-off odb script that is not kept, found 42,636 in the router's database, none in the database the first
+ECO wrote, and 42,636 in the new ECO's database after fill. The GDS of this database has not yet been through
+sign-off.
+
 What is open
 ------------
 
