@@ -9,7 +9,7 @@ sparse. It is one flat ASAP7 block with 18 `fakeram7_64x256` macros, closed with
 
 ![Routed layout of run 8](doc/images/layout.png)
 
-Run 8 after detailed routing, the ECO and fill (supply nets hidden; `make pictures`). Routing congestion of run 8 at
+Run 8 after detailed routing, the mended ECO and fill (supply nets hidden; `make pictures`). Routing congestion of run 8 at
 global routing (no overflow; darker is fuller, the center column over the formatter channel and the north band are the
 fullest):
 
