@@ -445,7 +445,9 @@ on the global routing's parasitics, with a hold margin of 15 ps from the tree on
 database are mended by an ECO stage (``make eco``, ``flow/eco.tcl``) that only swaps cells between the R, L and SL
 flavors, which share footprint and pins, so that no wire moves: one flavor slower for hold where the path's cell has
 60 ps of setup slack to spare, one flavor faster for setup where it has 20 ps of hold slack, SL held under 25% of the
-cells, registers and the clock tree left as they are. Its timing is on OpenRCX parasitics of the routed wires. A
+cells, registers and the clock tree left as they are. Its timing is on OpenRCX parasitics of the routed wires,
+extracted in a session of its own (``flow/eco_extract.tcl``): extraction drops the router's patch wires, which hold
+short via landings to the minimum area, so the session that writes the database never extracts. A
 buffer inserted after detailed routing would need the whole block routed again: the installed router, started a
 second time on a routed database, broke nets that no change had touched (DRT-0206), with or without changes, on the
 flow's own small test block.
