@@ -169,6 +169,12 @@ Bench and sign-off runs on the RTL:
      - FAIL, 15 passed; setup met everywhere, hold on one scan input, port skew, slew, IR, DRC and routing open; six checks failed only on stale pending rows
      - 3.879
      - 3.999
+   * - D8b
+     - fb2236e
+     - drc on run 8 with the mended ECO
+     - drc items all pass (180 of 900 windows); failed only on two stale pending rows, since removed
+     - n/a
+     - n/a
 
 Records: ``r01_first_synthesis.rst`` (run 1), ``r02_first_placement.rst`` (runs 2 and 3), ``r04_first_tree.rst``
 (run 4), ``r08_first_detailed_route.rst`` (runs 8 and 9, sign-off S8, whose figures are in ``signoff.csv``), ``r05_tree_to_gds.rst`` (run 5 and sign-off runs S5a and S5b, ), ``o01_own_checks.rst`` (own checks on bad inputs),

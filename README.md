@@ -50,8 +50,9 @@ with figures in `signoff/pending`:
 The DRC and routing markers have one cause found after the run: the ECO stage extracted parasitics in the session
 that wrote the database, and OpenROAD's extraction drops the router's patch wires, which hold the via landings to
 the minimum area. The ECO now extracts in a session of its own and writes the database from one that never
-extracted. Rerun on run 8, it made the same 159 swaps and its database keeps the router's patches (record); that GDS
-has not yet been through sign-off, so S8's figures stand in `signoff/pending` until it has.
+extracted. Rerun on run 8, it made the same 159 swaps and its database keeps the router's patches (record). On its GDS,
+`signoff run --only drc` (run D8b, 180 of 900 windows) passed every rule and found no database shape missing from
+the GDS, so the DRC rows are gone; routing, LVS and the rest have not been rerun on it.
 
 Own checks on run 8's final database (`scripts/own_checks.sh`): scan shift through all 16 chains, four-state reset,
 SLVT 7.39% of 128,341 cells, floorplan and the latency bench all pass. Run 9 tried scan chains stitched in clock
