@@ -33,8 +33,8 @@ The whole sign-off run S8 (`signoff run signoff/sardonyx_are.toml -j 12 --record
 run 8's GDS, with the checkout at commit bfcfb01) took 85 minutes and ended `SIGNOFF FAIL` with 15 checks passed:
 lock, size, structure, coverage, design, bench, equiv, crossings, mutants, gatesim, rtl, grid, placement, macros and
 goals. Power, parasitics, corners, sdc, constrained and exceptions passed every item of their own and failed only on
-their run 5 pending rows, which had nothing left to excuse and are gone. Setup is met at SS, TT and FF in `func` and `shift`. What fails,
-with figures in `signoff/pending`:
+their run 5 pending rows, which had nothing left to excuse and are gone. Setup is met at SS, TT and FF in `func` and `shift`. What failed
+(figures in `signoff/pending`; the DRC items pass since, in run D8b below):
 
 - slack: one scan input path misses hold (`scan_in[6]`, -24.3 ps at SS, -13.2 ps at FF); its buffers are already of
   the slowest flavor, so only a hold buffer before routing mends it.
@@ -83,7 +83,7 @@ else costs a cycle.
 | Global routing overflow | none | 0, 26.88% of the resource used | run 8 |
 | Setup at SS, TT and FF, routed, `func` and `shift` | no violation | met at every corner in both modes | sign-off S8 on run 8 |
 | Hold at SS, TT and FF, routed | no violation | one scan input path: -24.3 ps at SS, -16.2 at TT, -13.2 at FF; open | sign-off S8 on run 8 |
-| Detailed routing | no violation | 8 M4 spacing markers in the router's own check; sign-off's DRC and routing checks fail, see above | run 8; sign-off S8 |
+| Detailed routing | no violation | 8 M4 spacing markers in the router's own check; S8's routing check failed on patches the first ECO dropped, DRC passes in D8b | run 8; sign-off S8, run D8b |
 | SLVT share | at most 28% of cells | 7.39% of 128,341 cells | run 8 final database, `scripts/check_vt.py` |
 | Static IR drop | at most 3% per rail | VDD 8.35%, VSS 7.09%; open | sign-off S8 on run 8 |
 | Combine carry loop slack at SS | at least 60 ps | +183.9 ps at placement | run 3 |
