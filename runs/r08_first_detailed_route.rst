@@ -297,10 +297,29 @@ of the mended ECO, checkout at commit fb2236e:
 Every rule item and the comparison of database and GDS passed; the check failed only on the two pending rows,
 which are removed. Routing, LVS and the timing checks have not been rerun on this GDS.
 
+Sign-off S9
+-----------
+
+``signoff run signoff/sardonyx_are.toml -j 12 -D flow=flow --record`` on the mended ECO's database and GDS,
+checkout at commit 7492fa6, in 61 minutes:
+
+.. code-block:: text
+
+    FAIL  lvs          7 of 8 items passed, 544 s
+            fail pending/gds/wires: nothing fails under the pending row sardonyx_are:lvs:gds/wires: remove the row
+    OPEN  routing      5 of 6 items passed, 3654 s
+            fail rules/Metal_Spacing/M4: 8 in /var/cache/sardonyx/build/signoff/sardonyx_are/routing/violations.txt: inst:u_leaf_sram_p0_b0.u_macro and u_leaf_reader_p0.read_data1[0] at 69.790 47.400 um, inst:u_leaf_sram_p1_b0.u_macro and u_leaf_reader_p1.read_data1[0] at 97.866 47.400 um, inst:u_leaf_sram_p2_b0.u_macro and u_leaf_reader_p2.read_data1[0] at 164.344 47.400 um and 5 more
+    PASS  drc          3 of 3 items passed, 1492 s
+    SIGNOFF FAIL sardonyx_are (not signed off): 22 passed; failed: lvs; open: routing, ir, slack, clocks, electrical
+
+With the router's patches kept, the routing check's minimum-area and corner-spacing markers are gone and only the 8
+M4 markers at the SRAM joints remain. LVS passed every item, so its pending row is removed. Slack, clocks,
+electrical and IR gave S8's figures to the digit, as the layout's wires and cells are the same.
+
 What is open
 ------------
 
-The misses of sign-off S8 (signoff/pending): hold on one scan input, port register skew, clock and data slew,
-static IR drop, the DRC markers at via landings and the 19 shapes missing from the GDS. The next full run takes
+The misses of sign-off S9 (signoff/pending): hold on one scan input, port register skew, clock and data slew,
+static IR drop and the 8 M4 markers at the SRAM joints. The next full run takes
 the fixes that need a new layout: a gap between each leaf's stacked SRAMs, straps or spread clock buffers in the leaf
 channels, and hold margin on the scan inputs; the ECO may gain a slew pass.

@@ -175,7 +175,13 @@ Bench and sign-off runs on the RTL:
      - drc items all pass (180 of 900 windows); failed only on two stale pending rows, since removed
      - n/a
      - n/a
+   * - S9
+     - 7492fa6
+     - whole sign-off of run 8 with the mended ECO, both modes, every corner
+     - FAIL, 22 passed; LVS passed every item and failed only on its stale pending row, since removed; routing open on 8 M4 markers at the SRAM joints; hold, port skew, slew and IR open with S8's figures
+     - 3.879
+     - 3.999
 
 Records: ``r01_first_synthesis.rst`` (run 1), ``r02_first_placement.rst`` (runs 2 and 3), ``r04_first_tree.rst``
-(run 4), ``r08_first_detailed_route.rst`` (runs 8 and 9, sign-off S8, whose figures are in ``signoff.csv``), ``r05_tree_to_gds.rst`` (run 5 and sign-off runs S5a and S5b, ), ``o01_own_checks.rst`` (own checks on bad inputs),
+(run 4), ``r08_first_detailed_route.rst`` (runs 8 and 9, sign-off runs S8 and S9, whose figures are in ``signoff.csv``), ``r05_tree_to_gds.rst`` (run 5 and sign-off runs S5a and S5b, ), ``o01_own_checks.rst`` (own checks on bad inputs),
 ``b02_workload_throughput.rst`` (runs B1 and B2), ``b03_mutants.rst`` (run B3).
