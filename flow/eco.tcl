@@ -1,14 +1,11 @@
 # Timing ECO on the routed database, by threshold voltage alone
 #
-# Reads the detailed router's database (5_2_route_drt.odb), times it on wires extracted with the
-# platform's OpenRCX rules (flow/eco_extract.tcl, a session of its own) at the slow and fast corners, and mends the last setup and hold misses by
-# swapping cells between the R, L and SL flavors. The flavors of an ASAP7 cell share one footprint
-# and pin layout, so no wire moves and the routing stays as the router left it: only the implant
-# layers of the swapped cells change.
-#
-# A buffer inserted on a routed database would need a new detailed route: this version's router,
-# started on a routed database, breaks nets it never touched (DRT-0206 on every net of a small
-# test block), and only a route of every net from its guides was clean.
+# Reads the router's database, or the physical repair's (ECO_INPUT_DB), times it on wires extracted
+# with the platform's OpenRCX rules (ECO_INPUT_SPEF, flow/eco_extract.tcl, a session of its own) at
+# the slow and fast corners, and mends the last setup and hold misses by swapping cells between the R,
+# L and SL flavors. The flavors of an ASAP7 cell share one footprint and pin layout, so no wire
+# moves and the routing stays as the router left it: only the implant layers of the swapped cells
+# change.
 #
 # Hold: each path under the hold margin at the fast corner gets its cell with the most setup slack
 # (at least ECO_SETUP_GUARD_PS) one flavor slower. Setup: each path under zero at the slow corner
@@ -18,7 +15,7 @@
 # Registers and clock tree cells keep their flavor. The log gives slack before and after.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route_drt.odb 5_1_grt.sdc
+load_design $::env(ECO_INPUT_DB) 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -37,7 +34,7 @@ set max_passes [eco_setting ECO_PASSES 12]
 
 # Parasitics of the routed wires, extracted in a session of its own (flow/eco_extract.tcl): this
 # session writes the database, and extraction would drop the router's patch wires from it.
-read_spef $::env(RESULTS_DIR)/5_2_eco.spef
+read_spef $::env(RESULTS_DIR)/$::env(ECO_INPUT_SPEF)
 
 proc eco_report {label} {
     puts "ECO $label: setup worst slack [sta::worst_slack -max] ps over\

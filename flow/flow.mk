@@ -23,7 +23,8 @@ PLACE_HOOKS = flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl
 CTS_HOOKS = flow/config_post.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_restitch.tcl flow/clock_nets.tcl
 GLOBAL_ROUTE_HOOKS = flow/config_post.mk flow/grt_pre.tcl flow/grt_post.tcl
 ROUTE_HOOKS = flow/config_post.mk
-ECO_HOOKS = flow/config_post.mk flow/eco_extract.tcl flow/eco.tcl
+ECO_HOOKS = flow/config_post.mk flow/clock_nets.tcl flow/eco_extract.tcl flow/eco_clock.tcl flow/eco_repair.tcl \
+	flow/eco_route.tcl flow/eco.tcl
 FINAL_HOOKS = flow/config_post.mk flow/final_pre.tcl
 
 .PHONY: synth floorplan global-place place cts global-route route eco final gds place-report clock-report \
@@ -41,7 +42,7 @@ PLACE_HASH := $(call content_hash,$(GLOBAL_PLACE_HASH),$(PLACE_HOOKS))
 CTS_HASH := $(call content_hash,$(PLACE_HASH),$(CTS_HOOKS))
 GLOBAL_ROUTE_HASH := $(call content_hash,$(CTS_HASH),$(GLOBAL_ROUTE_HOOKS))
 ROUTE_HASH := $(call content_hash,$(GLOBAL_ROUTE_HASH) $(ROUTE_END_ITERATION),$(ROUTE_HOOKS))
-ECO_HASH := $(call content_hash,$(ROUTE_HASH),$(ECO_HOOKS))
+ECO_HASH := $(call content_hash,$(ROUTE_HASH) $(if $(filter 1,$(ECO_PHYSICAL)),physical),$(ECO_HOOKS))
 FINAL_HASH := $(call content_hash,$(ECO_HASH),$(FINAL_HOOKS))
 GDS_HASH := $(call content_hash,$(FINAL_HASH),$(FINAL_HOOKS))
 
@@ -87,6 +88,7 @@ $(STAMPS)/global-route-$(GLOBAL_ROUTE_HASH): | $(STAMPS)/cts-$(CTS_HASH)
 # so that a run repeats. At 13 threads a first pass of run 5 peaked at 47.5 GB.
 # ROUTE_END_ITERATION stops it early for a trial, with violations left; it names its own stamp.
 ROUTE_CORES = 12
+ECO_ROUTE_CORES = 8
 ROUTE_END_ITERATION ?=
 $(STAMPS)/route-$(ROUTE_HASH): | $(STAMPS)/global-route-$(GLOBAL_ROUTE_HASH)
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) $(if $(ROUTE_END_ITERATION),DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)) \
@@ -94,13 +96,38 @@ $(STAMPS)/route-$(ROUTE_HASH): | $(STAMPS)/global-route-$(GLOBAL_ROUTE_HASH)
 	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_drt.odb
 	rm -f $(STAMPS)/route-* && touch $@
 
-# Timing ECO on the routed database by flavor swaps (flow/eco.tcl), then fill cells. The router's
-# own database is kept as 5_2_route_drt.odb, so that an ECO change starts from it again.
+# Timing ECO on the routed database, then fill cells. The flavor swaps (flow/eco.tcl) move no wire
+# and work on wires extracted in a session of their own (flow/eco_extract.tcl). The router's own
+# database is kept as 5_2_route_drt.odb, so that an ECO change starts from it again.
+#
+# With ECO_PHYSICAL = 1 a physical repair comes first: registers clocked too early, too late or
+# too slowly move to other clock nets of their branch (flow/eco_clock.tcl), buffers and larger
+# cells mend slew and hold (flow/eco_repair.tcl), and the nets that these changed are routed again
+# (flow/eco_route.tcl). It has not yet run to the end on any run: on run 8 the detailed route got
+# past a DRT-1231 stop on its second attempt and was stopped for memory, at 42 GB on ten threads.
+ECO_PHYSICAL ?= 0
+ECO_EXTRACT = $(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl
 $(STAMPS)/eco-$(ECO_HASH): | $(STAMPS)/route-$(ROUTE_HASH)
-	rm -f $(FLOW_RESULTS)/5_2_eco.spef
-	$(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract
+	rm -f $(FLOW_RESULTS)/5_2_eco.spef $(FLOW_RESULTS)/5_2_eco_clock.odb $(FLOW_RESULTS)/5_2_eco_clock_moves.txt \
+		$(FLOW_RESULTS)/5_2_eco_placed.odb $(FLOW_RESULTS)/5_2_eco_route.odb $(FLOW_RESULTS)/5_2_eco_route.spef
+	$(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_2_eco_extract ECO_EXTRACT_DB=5_2_route_drt.odb ECO_EXTRACT_SPEF=5_2_eco.spef
 	grep -qx 'ECO: wrote 5_2_eco.spef' $(FLOW_LOGS)/5_2_eco_extract.log
-	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+ifeq ($(ECO_PHYSICAL),1)
+	$(ORFS) run RUN_SCRIPT=flow/eco_clock.tcl RUN_LOG_NAME_STEM=5_2_eco_clock
+	grep -qx 'ECO: wrote 5_2_eco_clock.odb' $(FLOW_LOGS)/5_2_eco_clock.log
+	$(ORFS) run RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_eco_repair
+	grep -qx 'ECO: wrote 5_2_eco_placed.odb' $(FLOW_LOGS)/5_2_eco_repair.log
+	$(ORFS) NUM_CORES=$(ECO_ROUTE_CORES) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route
+	grep -qx 'ECO: wrote 5_2_eco_route.odb' $(FLOW_LOGS)/5_2_eco_route.log
+	$(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_2_eco_extract_repaired ECO_EXTRACT_DB=5_2_eco_route.odb \
+		ECO_EXTRACT_SPEF=5_2_eco_route.spef
+	grep -qx 'ECO: wrote 5_2_eco_route.spef' $(FLOW_LOGS)/5_2_eco_extract_repaired.log
+	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco ECO_INPUT_DB=5_2_eco_route.odb \
+		ECO_INPUT_SPEF=5_2_eco_route.spef
+else
+	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco ECO_INPUT_DB=5_2_route_drt.odb \
+		ECO_INPUT_SPEF=5_2_eco.spef
+endif
 	grep -qx 'ECO: wrote 5_2_route.odb' $(FLOW_LOGS)/5_2_eco.log
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	rm -f $(STAMPS)/eco-* && touch $@
