@@ -316,6 +316,41 @@ With the router's patches kept, the routing check's minimum-area and corner-spac
 M4 markers at the SRAM joints remain. LVS passed every item, so its pending row is removed. Slack, clocks,
 electrical and IR gave S8's figures to the digit, as the layout's wires and cells are the same.
 
+Physical ECO trial on run 8
+---------------------------
+
+The flavor ECO cannot mend S9's hold, slew, port skew or clock slew misses, so a physical repair was written for the
+ECO stage (``ECO_PHYSICAL = 1``, ``flow/eco_clock.tcl``, ``flow/eco_repair.tcl``, ``flow/eco_route.tcl``) and tried
+on run 8's router database at commit 01e1d34 and after. The clock moves and the repair ran to the end, in the flow's
+view on extracted wires:
+
+.. code-block:: text
+
+    ECO before clock moves: setup worst slack -31.67710550978536 ps over 108 endpoints, hold worst slack -19.356238911322237 ps over 2 endpoints
+    ECO: 601 port registers, mean register arrival 751.8 ps, 8 beyond 44.0 ps, 8 moved
+    ECO: 2 registers moved to a nearer leaf net
+    [INFO RSZ-0038] Inserted 224 buffers in 126 nets.
+    ECO after slew repair: setup worst slack -52.915450011123916 ps over 113 endpoints, hold worst slack -40.16129111999386 ps over 8 endpoints, 0 slew and 0 capacitance violations
+    [INFO RSZ-0032] Inserted 46 hold buffers.
+    ECO after hold repair: setup worst slack -52.915450011123916 ps over 113 endpoints, hold worst slack 10.026979286967933 ps over 0 endpoints, 0 slew and 0 capacitance violations
+    ECO: 362 new or changed cells, 3156 cells beside them, 6656 nets to route again
+
+The 601 port registers it finds are sign-off's 601, and the 8 it moved include S9's worst
+(``u_merge_tree.g_level1[0].u_node.out_tuple[25]``, 62.4 ps late in this view). The first version, which moved a
+clock gate as well, put a gated branch of 256 registers 133 ps late and broke hold on them (-32.5 ps), so clock gates
+now stay. Four problems were met and handled on the way: OpenSTA has no ``all_fanout`` (the port registers are now
+traced through the netlist), ``get_property`` on a pin crashed before the first timing update, and the resizer
+refused parasitics changed under it in the same session (EST-0104), so the clock moves have a session of their own.
+
+The detailed route did not finish. Every attempt stopped with ``[ERROR DRT-1231] Pin
+u_merge_tree.g_level1\[1\].u_fifo.g_group\[7\].g_row\[0\].row\[11\]$_DFF_P_/D does not have access point``, a
+pin whose net the repair had not touched and whose cell had not moved, at 8, 10 and 12 threads, in the repair's own
+session and in a fresh one, with and without the neighbors' nets taken off. ``pin_access`` alone gave every one of
+the 470,600 pins a preferred access point. Taking the wires off every net of that pin's cell and starting again got
+past the stop, but the router's first pass then went over the whole block again, at 42 GB on ten threads and 30% after
+13 minutes, and it was stopped to keep memory for run 10. ``flow/eco_route.tcl`` repeats that step for each such stop.
+The physical repair is therefore off by default, and run 8's figures stay those of the flavor ECO.
+
 What is open
 ------------
 

@@ -20,53 +20,53 @@ fullest):
 Release 1.0 is not signed off. The RTL is frozen (commit b2c74c1) with the outline
 (593.622 x 149.310 um, `die_area_um2` 88,633.7) and the pin order (`doc/pin_order.rst`). The flow runs to GDS
 (`make gds`) with a clock trunk, scan chains stitched again on the tree, repair at both corners, global routing
-with held-back lower layers, and a timing ECO on the routed database that only swaps cells between Vt flavors, so
-that no wire moves (`make eco`, the specification's Timing closure).
+with held-back lower layers, and a timing ECO on the routed database that swaps cells between Vt flavors, so that no
+wire moves (`make eco`, the specification's Timing closure).
 
-Run 8 (the frozen RTL and outline, the current power grid; flow of commit 0ffc10b through global routing, route and
-ECO stages of commit 8d2cee0) is the first run routed to the end and streamed to GDS. Detailed routing took 3 hours
-16 minutes on twelve threads and its own check left 8 M4 spacing markers, one at the joint of each leaf's two stacked
-SRAMs, with no antenna violation. The ECO on extracted wires took setup from -31.68 ps (108 endpoints) to +0.047 ps
-with 159 flavor swaps, and left two hold endpoints under zero (-19.36 ps) in the flow's own view.
+The committed flow is run 10's. Against run 8 it has a power grid with M7 straps at 11.34 um and a strap pair at
+each rail end in the leaf channels, a clock tree of BUFx8 leaves under BUFx12f instead of BUFx24 throughout, the two
+SRAMs of each stack 0.96 um apart, and repair at global routing that aims 25% under the slew limit. The ECO stage
+also holds an optional physical repair (`make eco ECO_PHYSICAL=1`: clock moves for port skew and clock slew,
+buffers for slew and hold, and a reroute of the changed nets), which has not yet run to the end (below).
 
-The whole sign-off run S8 (`signoff run signoff/sardonyx_are.toml -j 12 --record`, both modes, every corner, on
-run 8's GDS, with the checkout at commit bfcfb01) took 85 minutes and ended `SIGNOFF FAIL` with 15 checks passed:
-lock, size, structure, coverage, design, bench, equiv, crossings, mutants, gatesim, rtl, grid, placement, macros and
-goals. Power, parasitics, corners, sdc, constrained and exceptions passed every item of their own and failed only on
-their run 5 pending rows, which had nothing left to excuse and are gone. Setup is met at SS, TT and FF in `func` and `shift`. What failed
-(figures in `signoff/pending`; the DRC items pass since, in run D8b below):
+Run 10 (flow of commit 2c06373 on the frozen RTL and outline) reached global routing at this writing: placement met
+the flow's own setup target (+0.04 ps), and the tree has 565 to 768 ps of latency (run 8: 626 to 911 ps) with its
+port registers -33.5 to +20.9 ps from the mean register arrival. On the tree's database, OpenROAD's static analysis
+fed from the M9 pins, with default activity scaled to 200 mW, puts the worst drop at 1.04% (VDD) and 1.23% (VSS);
+the same method reads 8.16% and 7.16% on run 8's final layout, where sign-off measured 8.35% and 7.09%. These are
+estimates until sign-off measures the routed layout (record `runs/r10_grid_and_tree.rst`).
 
-- slack: one scan input path misses hold (`scan_in[6]`, -24.3 ps at SS, -13.2 ps at FF); its buffers are already of
-  the slowest flavor, so only a hold buffer before routing mends it.
+Run 8 (flow of commit 0ffc10b through global routing, route and ECO stages of commit 8d2cee0, the ECO as mended in
+fb2236e) is the last run routed to the end. The whole sign-off run S9 (`signoff run signoff/sardonyx_are.toml -j 12
+--record`, both modes, every corner, checkout at commit 7492fa6, 61 minutes) ended `SIGNOFF FAIL` with 22 checks
+passed; LVS passed every item and failed only on its stale pending row, since removed. Setup is met at SS, TT and FF
+in `func` and `shift`, and DRC passes. What stays open (figures in `signoff/pending`):
+
+- routing: 8 M4 spacing markers, one at the joint of each leaf's two stacked SRAMs (run 10 spaces them).
+- ir: static drop 8.35% on VDD and 7.09% on VSS against 3%, at BUFx24 clock buffers on rail ends in the leaf
+  channels (run 10's grid and tree).
+- slack: one scan input path misses hold (`scan_in[6]`, -24.3 ps at SS, -13.2 ps at FF).
 - clocks: 7 of 601 port registers lie up to 61.8 ps from the mean register arrival (47.06 ps allowed), and 2 clock
-  pins reach 103.6 ps of slew at TT (60 allowed).
+  pins reach 103.6 ps of slew at TT (60 allowed), on registers that placement repair moved far from their leaf
+  buffer.
 - electrical: 236 data pins over the 320 ps transition at SS (worst 405 ps), 33 at TT and 47 at FF.
-- ir: static drop 8.35% on VDD and 7.09% on VSS against 3%, worst at clock tree buffers in the east leaf channels.
-- drc: on 180 of 900 windows, 54,253 V1.M2.EN.2 markers at signal vias whose M2 landing is only via-sized, 2,845
-  M3.S.6, 446 M2.S.6 and a few others; 19 database shapes on M2 are not found in the GDS (also in lvs).
-- routing: 39,834 M2 minimum-area markers, 8,000 M3 corner-spacing markers and others (22 items, 5 passed); sign-off
-  notes that no wire has a patch.
 
-The DRC and routing markers have one cause found after the run: the ECO stage extracted parasitics in the session
-that wrote the database, and OpenROAD's extraction drops the router's patch wires, which hold the via landings to
-the minimum area. The ECO now extracts in a session of its own and writes the database from one that never
-extracted. Rerun on run 8, it made the same 159 swaps and its database keeps the router's patches (record). On its GDS,
-`signoff run --only drc` (run D8b, 180 of 900 windows) passed every rule and found no database shape missing from
-the GDS, so the DRC rows are gone; routing, LVS and the rest have not been rerun on it.
+The physical ECO was tried on run 8 to mend the last three. In the flow's view on extracted wires it moved the 8
+port registers beyond 44 ps (sign-off's 7 among them) and the 2 slow clock pins, left no slew violation (224
+buffers) and brought hold to +10.0 ps (46 buffers). The detailed route of the 6,656 changed nets stopped every time
+with DRT-1231 on a pin that the repair had not touched; taking the wires off that cell's nets got past the stop, but
+the router then went over the whole block again (42 GB on ten threads), and the run was stopped to keep memory for
+run 10. Record: `runs/r08_first_detailed_route.rst`, which also holds runs 8 and 9 and S8.
 
 Own checks on run 8's final database (`scripts/own_checks.sh`): scan shift through all 16 chains, four-state reset,
-SLVT 7.39% of 128,341 cells, floorplan and the latency bench all pass. Run 9 tried scan chains stitched in clock
-arrival classes and was taken back out (record `runs/r08_first_detailed_route.rst`, which holds run 8 too).
+SLVT 7.39% of 128,341 cells, floorplan and the latency bench all pass.
 
-On run 8's tree the port registers lay -8.8 to +27.8 ps from the mean register arrival (`make clock-report`, midway
-between early and late as the mean is taken, placement parasitics); on the routed layout sign-off finds 7 of them
-beyond 47.06 ps.
-
-Known weaknesses: placement takes 1 hour 45 minutes and global routing's repair 94 minutes; the cell count is about
-twice the requirement's 50,000 (the specification, Size). The throughput figures meet the locked goals of 3.8 and
-3.95 against the requirement's root width of 4: random lists cannot keep the four L1 nodes, which together supply
-exactly the root width, from losing a cycle whenever one waits on a full FIFO, and the peak run shows that nothing
-else costs a cycle.
+Known weaknesses: placement takes 1 hour 45 minutes, global routing's repair about 90 minutes and detailed routing
+3 hours 16 minutes on twelve threads; the cell count is about twice the requirement's 50,000 (the specification,
+Size). Sign-off counts each SRAM's Liberty power and the 3 mW of the locked limits, about 6 mW each, against the
+requirement's 3 mW. The throughput figures meet the locked goals of 3.8 and 3.95 against the requirement's root width
+of 4: random lists cannot keep the four L1 nodes, which together supply exactly the root width, from losing a cycle
+whenever one waits on a full FIFO, and the peak run shows that nothing else costs a cycle.
 
 | Target | Bar | Measured | Source |
 |---|---|---|---|
@@ -76,16 +76,17 @@ else costs a cycle.
 | Leaf SRAM read to root output | at most 10 cycles | 9 clock edges (root_valid in cycle 10) | `make latency` |
 | Bench runs on RTL | all pass | 15 of 15 items (11 runs) | same run |
 | Line and branch coverage of the RTL | at least 90% | 100% (1,046 lines, 441 branches) | same run |
-| Mutants | 26 of 30 and 14 of 20 caught | PASS with five survivors (6, 21, 26, 96, 108 of this draw); run B3 traced six | sign-off S8; run B3 |
-| Cells | about 50,000 (requirement) | 108,532 synthesized, 128,341 after routing | sign-off S8; run 8; open |
-| Setup at SS, placed, `func` | WNS no worse than -47 ps at placement | -22.64 ps (TNS -55.16 ps) | run 8, commit 0ffc10b |
+| Mutants | 26 of 30 and 14 of 20 caught | PASS with five survivors (6, 21, 26, 96, 108 of this draw); run B3 traced six | sign-off S9; run B3 |
+| Cells | about 50,000 (requirement) | 108,532 synthesized, 128,341 after routing (run 8), 108,409 placed (run 10) | sign-off S9; runs 8 and 10; open |
+| Setup at SS, placed, `func` | WNS no worse than -47 ps at placement | -22.64 ps (TNS -55.16 ps); run 10: -13.48 ps (TNS -155.17 ps) | run 8, commit 0ffc10b; run 10, commit 2c06373 |
 | Setup at SS, global routing, `func` | no violation at sign-off | +0.021 ps after repair, hold margin of 15 ps met | run 8, flow's own timing |
 | Global routing overflow | none | 0, 26.88% of the resource used | run 8 |
-| Setup at SS, TT and FF, routed, `func` and `shift` | no violation | met at every corner in both modes | sign-off S8 on run 8 |
-| Hold at SS, TT and FF, routed | no violation | one scan input path: -24.3 ps at SS, -16.2 at TT, -13.2 at FF; open | sign-off S8 on run 8 |
-| Detailed routing | no violation | 8 M4 spacing markers in the router's own check; S8's routing check failed on patches the first ECO dropped, DRC passes in D8b | run 8; sign-off S8, run D8b |
+| Setup at SS, TT and FF, routed, `func` and `shift` | no violation | met at every corner in both modes | sign-off S9 on run 8 |
+| Hold at SS, TT and FF, routed | no violation | one scan input path: -24.3 ps at SS, -16.2 at TT, -13.2 at FF; open | sign-off S9 on run 8 |
+| Detailed routing, DRC, LVS | no violation | 8 M4 spacing markers at the SRAM joints; DRC and LVS pass | sign-off S9 on run 8 |
 | SLVT share | at most 28% of cells | 7.39% of 128,341 cells | run 8 final database, `scripts/check_vt.py` |
-| Static IR drop | at most 3% per rail | VDD 8.35%, VSS 7.09%; open | sign-off S8 on run 8 |
+| Static IR drop | at most 3% per rail | VDD 8.35%, VSS 7.09%; open | sign-off S9 on run 8 |
+| Static IR drop, estimate | at most 3% per rail | VDD 1.04%, VSS 1.23% at 200 mW, default activity, after the tree | run 10, `analyze_power_grid` |
 | Combine carry loop slack at SS | at least 60 ps | +183.9 ps at placement | run 3 |
 
 Open items stand in `signoff/pending` with their figures.
@@ -121,7 +122,8 @@ The test command, which CI runs through `.ci/run`:
 It runs the model tests, the leaf-to-root latency bench, `signoff run signoff/sardonyx_are.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database
 and the floorplan check. Single stages are `make synth`, `make floorplan`, `make global-place`, `make place`,
-`make cts`, `make global-route`, `make route`, `make eco` (the flavor-swap timing ECO on the routed database),
+`make cts`, `make global-route`, `make route`, `make eco` (the flavor-swap timing ECO on the routed database, with
+`ECO_PHYSICAL=1` the physical repair first),
 `make final` and `make gds`. `make latency` and `make bench` run the
 benches, and `make check-placed` holds the legalized placement to the floorplan plan. A stage is redone when the
 content of its inputs changes.
