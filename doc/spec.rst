@@ -347,7 +347,9 @@ given to both neighbors is in the pin order page, which ``make pin-order-check``
    +----+-----+---+-----+-----+---+-----+-----------+-----+---+-----+------+
     south: tx_* pins under the formatter channel
 
-Each peer's two SRAMs stand in one stack of 93.6 um, flush with the south edge. The macro pins are all on the LEF's
+Each peer's two SRAMs stand in one stack, flush with the south edge, 0.96 um apart (20 M4 tracks), so the stack is
+94.56 um tall. The upper SRAM's lowest pin (``rd_out[0]``) lies 48 nm above its edge, and with the two SRAMs abutting
+the router left an M4 spacing marker there in every stack (run 8). The macro pins are all on the LEF's
 left edge on M4, so a stack west of its channel is mirrored (MY) and one east of it is not (R0), and both open into a
 28 um channel that holds those two peers' write registers, leaf readers and L1 node. The two window SRAMs face the
 formatter channel (115.9 um) in the center column, with the combine and the root above it. The west end is 36 um
@@ -371,9 +373,17 @@ pitches of the strap vias keep V6, V7 and V8 spacing (45, 45 and 57 nm). The blo
 The strap pitch is derived for 3% drop at 160 mW (design review R11): 160 mW at 0.7 V is 229 mA, and 3% is 21 mV a
 rail. M9 straps of 1.6 um over the 149 um height, fed from both long edges, allow a pitch of at most 7.83 um, and
 7.56 um is taken, which gives an estimated 13.5 mV in the straps. The M8 mesh has the same width and pitch. The M7
-straps are 0.288 um wide at twice that pitch, since M7 also carries signals, which gives an estimated 0.53 mV in the
-rails and at most 0.50 mV in the via stacks (``flow/pdn.tcl`` prints the derivation). This estimate has not yet been
-checked against the workload's measured power.
+straps are 0.288 um wide at one and a half times that pitch (11.34 um), since M7 also carries signals, and the rail
+stacks are one cut wide, which keeps the vertical signal layers' tracks.
+
+Run 8's grid had its M7 straps at twice the pitch and measured 8.35% (VDD) and 7.09% (VSS) in sign-off at 180 mW,
+at BUFx24 clock buffers in the leaf channels. The rails stop at the macro keep-outs, and where the last M7 strap of a
+net fell inside a keep-out, a channel's rail ran up to 14 um past its last stack. Of the worst drop, 83% lay in the
+rails and 14% in the stacks. Each rail end now has a VDD and VSS strap pair of its own, just inside the channel. On
+run 8's placement, with sign-off's power per instance scaled to 200 mW and the supplies on the M9 pins as in
+sign-off, OpenROAD's analysis gives 1.70% (VDD) and 1.85% (VSS) for this grid. It reproduced sign-off's figures for
+run 8's grid to 0.003 mV. A new placement moves the clock buffers, so the figure is an estimate until sign-off has
+measured the new layout.
 
 Clocking
 ~~~~~~~~

@@ -44,6 +44,9 @@ export FLOORPLAN_CORE_SIZE = 592.542 148.23
 export FLOORPLAN_ASPECT_RATIO = 4
 export WEST_END_WIDTH = 36
 export LEAF_CHANNEL_WIDTH = 28
+# The upper SRAM's lowest pin lies 48 nm above its edge, too close to the lower SRAM's M4
+# obstruction for M4 spacing when the two abut (run 8), so a stack's SRAMs stand 20 M4 tracks apart.
+export SRAM_STACK_GAP = 0.96
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl

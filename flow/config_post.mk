@@ -13,6 +13,15 @@ export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export CLOCK_GATE_MASTER = ICGx4_ASAP7_75t_L
 export SRAM_CLOCK_LEVELS_UP = 2
 
+# Tree buffers
+# Left to itself the builder took BUFx24 for every clock buffer, and run 8's tree drew 25.5 mW, with
+# static drop up to 8.4% at those buffers. BUFx8 leaves under a BUFx12f tree drew 17.1 mW on run 8's
+# placement, with half the largest buffer's current, 143 ps less latency and positive hold after
+# the repair. ORFS drops its own tree arguments when CTS_ARGS is set, so they are repeated.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+	-buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L \
+	-sink_clustering_buffer BUFx8_ASAP7_75t_L -dont_use_dummy_load
+
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl

@@ -14,7 +14,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[regexp {^u_leaf_sram_p([0-7])_b([01])[./]u_macro$} $name -> peer bank]} {
         lassign [dict get $columns p$peer] x orientation
-        set y [expr {$south + $bank * $height}]
+        set y [expr {$south + $bank * ($height + $::env(SRAM_STACK_GAP))}]
     } elseif {[regexp {^u_window_sram_([01])[./]u_macro$} $name -> window]} {
         lassign [dict get $columns window$window] x orientation
         set y $south

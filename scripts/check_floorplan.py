@@ -153,10 +153,11 @@ def check_macros(check, block, config):
     if not 0 <= south - core_bottom < 0.048 + 1e-6:
         check.fail(f"stacks start at y {south:.3f}, core edge {core_bottom:.3f}")
     height = facts[("p0", 0)]["top"] - facts[("p0", 0)]["y"]
+    stack_gap = float(config["SRAM_STACK_GAP"])
     width = facts[("p0", 0)]["right"] - facts[("p0", 0)]["x"]
     for peer in range(8):
         low, high = facts[(f"p{peer}", 0)], facts[(f"p{peer}", 1)]
-        if abs(low["y"] - south) > 1e-6 or abs(high["y"] - (south + height)) > 1e-6 or abs(low["x"] - high["x"]) > 1e-6:
+        if abs(low["y"] - south) > 1e-6 or abs(high["y"] - (south + height + stack_gap)) > 1e-6 or abs(low["x"] - high["x"]) > 1e-6:
             check.fail(f"peer {peer}'s stack is off plan: b0 at {low['x']:.3f} {low['y']:.3f}, b1 at {high['x']:.3f} {high['y']:.3f}")
     for window in ("window0", "window1"):
         if abs(facts[(window, 0)]["y"] - south) > 1e-6:
