@@ -7,3 +7,9 @@ set_global_routing_layer_adjustment M2 0.6
 set_global_routing_layer_adjustment M3 0.5
 set_global_routing_layer_adjustment M4 0.35
 set_global_routing_layer_adjustment M5-M7 0.2
+
+# Slew margin of the repair at global routing
+# Run 8 met Liberty's 320 ps on global routing's estimate here, yet 236 pins reached up to 405 ps
+# (1.27 times) on the routed wires at SS. Repair aims at 240 ps so that the routed slew stays in.
+set ::env(SLEW_MARGIN) 25
+set ::env(CAP_MARGIN) 25
