@@ -395,7 +395,11 @@ under each tap. The RTL's clock gates (172 on ``clk``, one on ``mgmt_clk``) are 
 to 256 registers through a deep local tree, so the flow swaps them to ``ICGx4`` before the tree. The 18 SRAM clock
 pins are taken off the net before the tree and hung afterwards two levels up the branch of their nearest ungated
 register, so that each SRAM is clocked ahead of the registers around it and its 50 ps input hold is paid mostly by
-skew. ``mgmt_clk`` has the builder's own small tree in the west end. The tree's wires are estimated on M5. Trials on
+skew. ``mgmt_clk`` has the builder's own small tree in the west end. The tree's wires are estimated on M5. The
+local trees are built from ``BUFx8`` leaves under ``BUFx12f`` buffers. Left without a buffer list, the builder took
+``BUFx24`` for every clock buffer (run 8), whose current at rail ends in the leaf channels set the worst static drop;
+rebuilt from run 8's placement, the smaller buffers drew 17.1 mW in the clock tree instead of 25.5 mW, with half
+the largest buffer's current and 143 ps less latency. Trials on
 the run 3 placement at the slow corner, before repair (late arrivals, placement parasitics), chose this structure:
 
 .. list-table::
