@@ -110,6 +110,16 @@ the clock tree exists. Area is standard-cell area without the macros.
      - not routed
      - n/a
      - n/a
+   * - 10
+     - b2c74c1 (flow of 2c06373: grid with rail-end straps, BUFx8 and BUFx12f tree, SRAM stack gap, slew margin at global routing)
+     - clock tree; global routing under way
+     - -13.48 placed (the flow's own repair: +0.04); -0.03 after the tree's repair
+     - -155.17 placed; -0.03 after the tree's repair
+     - -33.85 at the tree, with 10,216 hold buffers
+     - not yet
+     - not routed
+     - 108,409 placed
+     - 19,625 placed
 
 Runs 6 and 7 left no database: the machine that ran them was replaced. Their figures are the flow logs' lines as read
 during the runs. Run 6 showed the layer adjustments of global routing at work (M2 42.07%, M3 41.05%, M4 43.71%, M5
@@ -184,4 +194,4 @@ Bench and sign-off runs on the RTL:
 
 Records: ``r01_first_synthesis.rst`` (run 1), ``r02_first_placement.rst`` (runs 2 and 3), ``r04_first_tree.rst``
 (run 4), ``r08_first_detailed_route.rst`` (runs 8 and 9, sign-off runs S8 and S9, whose figures are in ``signoff.csv``), ``r05_tree_to_gds.rst`` (run 5 and sign-off runs S5a and S5b, ), ``o01_own_checks.rst`` (own checks on bad inputs),
-``b02_workload_throughput.rst`` (runs B1 and B2), ``b03_mutants.rst`` (run B3).
+``r10_grid_and_tree.rst`` (run 10), ``b02_workload_throughput.rst`` (runs B1 and B2), ``b03_mutants.rst`` (run B3).
