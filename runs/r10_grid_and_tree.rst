@@ -106,3 +106,33 @@ joined to the supplies in memory:
 With the SRAMs at 3 mW and the rest of the power in the logic, run 10 reads 1.47% and 1.70%. The tree's database
 has no signal wires and none of global routing's repair buffers, and the power is an estimate, so sign-off's figure
 on the routed layout is still to come.
+
+Global routing
+--------------
+
+Global routing with its repairs took 85 minutes (run 8: 114). The repair of slew and capacitance, aiming 25% under
+the limits, inserted 739 buffers in 383 nets (run 8: 296 in 167 nets). Setup repair took the 1,484 failing endpoints
+to +0.033 ps, and hold repair inserted 1,314 buffers for a worst hold of +15.0 ps against the margin of 15 ps
+(run 8: 2,092 endpoints under the margin, 872 buffers). No overflow, with 125,674 cells:
+
+.. code-block:: text
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              741041        304312           41.07%             0 /  0 /  0
+    M3             1420181        542781           38.22%             0 /  0 /  0
+    M4             1302272        542510           41.66%             0 /  0 /  0
+    M5             1929135        392813           20.36%             0 /  0 /  0
+    M6             1838226        504846           27.46%             0 /  0 /  0
+    M7             1716388         92743            5.40%             0 /  0 /  0
+    Total          8947243       2380005           26.60%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1638569 um
+
+The denser M7 straps and rail-end pairs cost no overflow: M7's resource fell from 1,780,404 to 1,716,388 (3.6%)
+and its use rose from 4.92% to 5.40%, while M2 to M4 carry a little less than in run 8 (42.24%, 40.59% and 43.42%). The congestion
+picture in ``doc/images/congestion.png`` is run 10's.
+
+What is open
+------------
+
+Detailed routing, the ECO, the GDS and a whole sign-off run of run 10. The drop, the hold at the scan inputs, the port
+skew and the slews are known only from the flow's own view or the estimates above until sign-off measures them.

@@ -112,13 +112,13 @@ the clock tree exists. Area is standard-cell area without the macros.
      - n/a
    * - 10
      - b2c74c1 (flow of 2c06373: grid with rail-end straps, BUFx8 and BUFx12f tree, SRAM stack gap, slew margin at global routing)
-     - clock tree; global routing under way
-     - -13.48 placed (the flow's own repair: +0.04); -0.03 after the tree's repair
-     - -155.17 placed; -0.03 after the tree's repair
-     - -33.85 at the tree, with 10,216 hold buffers
-     - not yet
+     - global routing
+     - -13.48 placed (the flow's own repair: +0.04); -0.03 at the tree; +0.033 at global routing
+     - -155.17 placed; -0.03 at the tree; 0 at global routing
+     - -33.85 at the tree, with 10,216 hold buffers; +15.0 at global routing, 1,314 more
+     - 0, 26.60% of the resource used
      - not routed
-     - 108,409 placed
+     - 108,409 placed; 125,674 at global routing
      - 19,625 placed
 
 Runs 6 and 7 left no database: the machine that ran them was replaced. Their figures are the flow logs' lines as read

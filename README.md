@@ -9,7 +9,7 @@ sparse. It is one flat ASAP7 block with 18 `fakeram7_64x256` macros, closed with
 
 ![Routed layout of run 8](doc/images/layout.png)
 
-Run 8 after detailed routing, the mended ECO and fill (supply nets hidden; `make pictures`). Routing congestion of run 8 at
+Run 8 after detailed routing, the mended ECO and fill (supply nets hidden; `make pictures`). Routing congestion of run 10 at
 global routing (no overflow; darker is fuller, the center column over the formatter channel and the north band are the
 fullest):
 
@@ -29,9 +29,10 @@ SRAMs of each stack 0.96 um apart, and repair at global routing that aims 25% un
 also holds an optional physical repair (`make eco ECO_PHYSICAL=1`: clock moves for port skew and clock slew,
 buffers for slew and hold, and a reroute of the changed nets), which has not yet run to the end (below).
 
-Run 10 (flow of commit 2c06373 on the frozen RTL and outline) reached global routing at this writing: placement met
-the flow's own setup target (+0.04 ps), and the tree has 565 to 768 ps of latency (run 8: 626 to 911 ps) with its
-port registers -33.5 to +20.9 ps from the mean register arrival. On the tree's database, OpenROAD's static analysis
+Run 10 (flow of commit 2c06373 on the frozen RTL and outline) has reached global routing: no overflow (26.60% of the
+resource used), setup +0.033 ps and hold +15.0 ps in the flow's view after repair, 125,674 cells. Placement met the
+flow's own setup target (+0.04 ps), and the tree has 565 to 768 ps of latency (run 8: 626 to 911 ps) with its port
+registers -33.5 to +20.9 ps from the mean register arrival. On the tree's database, OpenROAD's static analysis
 fed from the M9 pins, with default activity scaled to 200 mW, puts the worst drop at 1.04% (VDD) and 1.23% (VSS);
 the same method reads 8.16% and 7.16% on run 8's final layout, where sign-off measured 8.35% and 7.09%. These are
 estimates until sign-off measures the routed layout (record `runs/r10_grid_and_tree.rst`).
@@ -79,8 +80,8 @@ whenever one waits on a full FIFO, and the peak run shows that nothing else cost
 | Mutants | 26 of 30 and 14 of 20 caught | PASS with five survivors (6, 21, 26, 96, 108 of this draw); run B3 traced six | sign-off S9; run B3 |
 | Cells | about 50,000 (requirement) | 108,532 synthesized, 128,341 after routing (run 8), 108,409 placed (run 10) | sign-off S9; runs 8 and 10; open |
 | Setup at SS, placed, `func` | WNS no worse than -47 ps at placement | -22.64 ps (TNS -55.16 ps); run 10: -13.48 ps (TNS -155.17 ps) | run 8, commit 0ffc10b; run 10, commit 2c06373 |
-| Setup at SS, global routing, `func` | no violation at sign-off | +0.021 ps after repair, hold margin of 15 ps met | run 8, flow's own timing |
-| Global routing overflow | none | 0, 26.88% of the resource used | run 8 |
+| Setup at SS, global routing, `func` | no violation at sign-off | +0.021 ps after repair, hold margin of 15 ps met; run 10: +0.033 ps, hold +15.0 ps | runs 8 and 10, flow's own timing |
+| Global routing overflow | none | 0, 26.88% of the resource used; run 10: 0, 26.60% | runs 8 and 10 |
 | Setup at SS, TT and FF, routed, `func` and `shift` | no violation | met at every corner in both modes | sign-off S9 on run 8 |
 | Hold at SS, TT and FF, routed | no violation | one scan input path: -24.3 ps at SS, -16.2 at TT, -13.2 at FF; open | sign-off S9 on run 8 |
 | Detailed routing, DRC, LVS | no violation | 8 M4 spacing markers at the SRAM joints; DRC and LVS pass | sign-off S9 on run 8 |
