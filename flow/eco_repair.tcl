@@ -124,10 +124,10 @@ foreach inst [$block getInsts] {
 }
 
 # Neighbors of the changed cells
-# The detailed router works out pin access afresh for every cell beside a changed one, and a pin
-# whose old wire blocks every new access point stops it (DRT-1231, seen on this block). The signal
+# The detailed router works out pin access afresh for every cell beside a changed one, so the signal
 # nets of cells within a micron of a changed cell, in its row and the rows next to it, are routed
-# again too. Clock nets keep their wires.
+# again too. Clock nets keep their wires. On run 8 this did not keep the router from stopping with
+# DRT-1231 on an untouched pin, which flow/eco_route.tcl handles.
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {$dbu * 1.0}]
 set row_height 270
