@@ -461,10 +461,15 @@ flavors, which share footprint and pins, so that no wire moves: one flavor slowe
 60 ps of setup slack to spare, one flavor faster for setup where it has 20 ps of hold slack, SL held under 25% of the
 cells, registers and the clock tree left as they are. Its timing is on OpenRCX parasitics of the routed wires,
 extracted in a session of its own (``flow/eco_extract.tcl``): extraction drops the router's patch wires, which hold
-short via landings to the minimum area, so the session that writes the database never extracts. A
-buffer inserted after detailed routing would need the whole block routed again: the installed router, started a
-second time on a routed database, broke nets that no change had touched (DRT-0206), with or without changes, on the
-flow's own small test block.
+short via landings to the minimum area, so the session that writes the database never extracts.
+
+A physical repair can come first (``make eco ECO_PHYSICAL=1``). Port registers whose clock arrives more than 44 ps
+(late arrivals at SS) from the mean register arrival, and registers whose clock pin sees more than 55 ps of slew, move
+to another clock net of their own branch (``flow/eco_clock.tcl``). Buffers and larger cells then mend slew with a 10%
+margin and hold with a 10 ps margin (``flow/eco_repair.tcl``), and only the changed nets and those of the cells beside
+them lose their wires and are routed again (``flow/eco_route.tcl``). It is off by default because its route has not
+yet finished: on run 8 the router stopped with DRT-1231 on a pin that no change had touched, and after that cell's
+wires were taken off it worked over the whole block again.
 
 Verification
 ------------
