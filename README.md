@@ -54,7 +54,7 @@ in `func` and `shift`, and DRC passes. What stays open (figures in `signoff/pend
 
 The physical ECO was tried on run 8 to mend the last three. In the flow's view on extracted wires it moved the 8
 port registers beyond 44 ps (sign-off's 7 among them) and the 2 slow clock pins, left no slew violation (224
-buffers) and brought hold to +10.0 ps (46 buffers). The detailed route of the changed nets (620, or 6,656 with the nets of the cells beside them) stopped every time
+buffers) and brought hold to +10.0 ps (46 buffers). The detailed route of the changed nets (620 in the first version, 6,656 with the nets of the cells beside them in the last) stopped every time
 with DRT-1231 on a pin that the repair had not touched; taking the wires off that cell's nets got past the stop, but
 the router then went over the whole block again (42 GB on ten threads), and the run was stopped to keep memory for
 run 10. Record: `runs/r08_first_detailed_route.rst`, which also holds runs 8 and 9 and S8.
