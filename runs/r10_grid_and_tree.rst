@@ -131,8 +131,23 @@ The denser M7 straps and rail-end pairs cost no overflow: M7's resource fell fro
 and its use rose from 4.92% to 5.40%, while M2 to M4 carry a little less than in run 8 (42.24%, 40.59% and 43.42%). The congestion
 picture in ``doc/images/congestion.png`` is run 10's.
 
+Detailed routing trial
+----------------------
+
+``make route ROUTE_END_ITERATION=1`` on twelve threads let the router run its passes 0 and 1 and stop, to see what
+the denser grid costs before a full route. Pin access took 5 minutes, pass 0 39 minutes and pass 1 49 minutes, with a
+peak of 47.8 GB:
+
+.. code-block:: text
+
+    [INFO DRT-0199]   Number of violations = 44618.
+    [INFO DRT-0199]   Number of violations = 4495.
+
+Run 8 had 42,574 and 4,650 after the same passes (59 minutes for pass 1). The trial's stamp names its early stop, so
+``make route`` routes again to the end.
+
 What is open
 ------------
 
-Detailed routing, the ECO, the GDS and a whole sign-off run of run 10. The drop, the hold at the scan inputs, the port
+Detailed routing to the end, the ECO, the GDS and a whole sign-off run of run 10. The drop, the hold at the scan inputs, the port
 skew and the slews are known only from the flow's own view or the estimates above until sign-off measures them.

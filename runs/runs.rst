@@ -112,12 +112,12 @@ the clock tree exists. Area is standard-cell area without the macros.
      - n/a
    * - 10
      - b2c74c1 (flow of 2c06373: grid with rail-end straps, BUFx8 and BUFx12f tree, SRAM stack gap, slew margin at global routing)
-     - global routing
+     - global routing; a detailed routing trial of passes 0 and 1
      - -13.48 placed (the flow's own repair: +0.04); -0.03 at the tree; +0.033 at global routing
      - -155.17 placed; -0.03 at the tree; 0 at global routing
      - -33.85 at the tree, with 10,216 hold buffers; +15.0 at global routing, 1,314 more
      - 0, 26.60% of the resource used
-     - not routed
+     - 44,618 after the router's pass 0 and 4,495 after pass 1 (trial)
      - 108,409 placed; 125,674 at global routing
      - 19,625 placed
 

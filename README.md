@@ -30,7 +30,8 @@ also holds an optional physical repair (`make eco ECO_PHYSICAL=1`: clock moves f
 buffers for slew and hold, and a reroute of the changed nets), which has not yet run to the end (below).
 
 Run 10 (flow of commit 2c06373 on the frozen RTL and outline) has reached global routing: no overflow (26.60% of the
-resource used), setup +0.033 ps and hold +15.0 ps in the flow's view after repair, 125,674 cells. Placement met the
+resource used), setup +0.033 ps and hold +15.0 ps in the flow's view after repair, 125,674 cells. A detailed
+routing trial of the router's first two passes left 44,618 and then 4,495 violations (run 8: 42,574 and 4,650). Placement met the
 flow's own setup target (+0.04 ps), and the tree has 565 to 768 ps of latency (run 8: 626 to 911 ps) with its port
 registers -33.5 to +20.9 ps from the mean register arrival. On the tree's database, OpenROAD's static analysis
 fed from the M9 pins, with default activity scaled to 200 mW, puts the worst drop at 1.04% (VDD) and 1.23% (VSS);
