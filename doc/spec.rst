@@ -461,7 +461,8 @@ flavors, which share footprint and pins, so that no wire moves: one flavor slowe
 60 ps of setup slack to spare, one flavor faster for setup where it has 20 ps of hold slack, SL held under 25% of the
 cells, registers and the clock tree left as they are. Its timing is on OpenRCX parasitics of the routed wires,
 extracted in a session of its own (``flow/eco_extract.tcl``): extraction drops the router's patch wires, which hold
-short via landings to the minimum area, so the session that writes the database never extracts.
+short via landings to the minimum area, so the session that writes the database never extracts. Each ECO session
+reads the SPEF once for each corner, since a read without a corner annotates only the first one.
 
 A physical repair can come first (``make eco ECO_PHYSICAL=1``). Port registers whose clock arrives more than 44 ps
 (late arrivals at SS) from the mean register arrival, and registers whose clock pin sees more than 55 ps of slew, move

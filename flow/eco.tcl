@@ -34,7 +34,12 @@ set max_passes [eco_setting ECO_PASSES 12]
 
 # Parasitics of the routed wires, extracted in a session of its own (flow/eco_extract.tcl): this
 # session writes the database, and extraction would drop the router's patch wires from it.
-read_spef $::env(RESULTS_DIR)/$::env(ECO_INPUT_SPEF)
+# One read for each corner: a read without -corner annotates the first corner only, and the fast
+# corner then times on other parasitics (on run 8's database, scan_in[6]'s hold path read -7.80 ps
+# at the fast corner after one read and -10.56 ps after a read for each corner).
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_INPUT_SPEF)
+}
 
 proc eco_report {label} {
     puts "ECO $label: setup worst slack [sta::worst_slack -max] ps over\

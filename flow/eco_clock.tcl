@@ -10,7 +10,12 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_drt.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-read_spef $::env(RESULTS_DIR)/5_2_eco.spef
+# One read for each corner: a read without -corner annotates the first corner only, and the fast
+# corner then times on other parasitics (on run 8's database, scan_in[6]'s hold path read -7.80 ps
+# at the fast corner after one read and -10.56 ps after a read for each corner).
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_eco.spef
+}
 
 proc eco_setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {

@@ -29,7 +29,12 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 # its incremental guides; every other net keeps the extracted parasitics read over it.
 global_route -start_incremental
 estimate_parasitics -global_routing
-read_spef $::env(RESULTS_DIR)/5_2_eco.spef
+# One read for each corner: a read without -corner annotates the first corner only, and the fast
+# corner then times on other parasitics (on run 8's database, scan_in[6]'s hold path read -7.80 ps
+# at the fast corner after one read and -10.56 ps after a read for each corner).
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_eco.spef
+}
 
 proc eco_report {label} {
     puts "ECO $label: setup worst slack [sta::worst_slack -max] ps over\
