@@ -3,7 +3,8 @@ Run 10: a grid for the leaf channels, smaller tree buffers and a gap in each SRA
 
 Run 10 is the whole flow from a clean build folder on the frozen RTL and outline with three changes that sign-off
 S8 and S9 of run 8 called for. Its figures are the flow logs' own lines and ``make clock-report``. Stages ran on six
-threads, beside other work.
+threads beside other work, detailed routing on twelve. It was routed to the end, given the flavor ECO and
+fill, streamed to GDS and signed off as S10 (below).
 
 Causes and changes
 ------------------
@@ -146,8 +147,138 @@ peak of 47.8 GB:
 Run 8 had 42,574 and 4,650 after the same passes (59 minutes for pass 1). The trial's stamp names its early stop, so
 ``make route`` routes again to the end.
 
+Detailed routing
+----------------
+
+``make route`` on twelve threads routed to the end in the router's eighth pass (stage 3 hours 2 minutes, detailed
+routing 2 hours 53 minutes, peak 47.8 GB). Violations after each pass, as the log counts them, with each pass's time:
+
+.. code-block:: text
+
+    pass 0   44618   45 min 43 s
+    pass 1    4495   59 min 38 s
+    pass 2    2740   35 min 56 s
+    pass 3      53   21 min 03 s
+    pass 4       7    5 min 05 s
+    pass 5       6       48 s
+    pass 6       6       50 s
+    pass 7       0    3 min 32 s
+
+Passes 0 and 1 gave the trial's counts, since the inputs are the same; they took 7 and 11 minutes longer than in
+the trial, with the machine in swap at the peak.
+
+ECO, run 10
+-----------
+
+``make eco`` (the flavor swaps alone) on the routed database, with the SPEF read once for each corner (commit
+df5214d; before it, one read annotated only the slow corner). Extraction, timing and swaps took 11 minutes:
+
+.. code-block:: text
+
+    ECO before repair: setup worst slack -55.57898608014509 ps over 165 endpoints under zero, hold worst slack -14.756307346163638 ps over 7 endpoints
+    ECO setup pass: 166 endpoints under 0 ps, 160 cells one flavor faster
+    ECO hold pass: 432 endpoints under 15 ps, 39 cells one flavor slower
+    ECO setup pass: 45 endpoints under 0 ps, 41 cells one flavor faster
+    ECO hold pass: 420 endpoints under 15 ps, 23 cells one flavor slower
+    ECO setup pass: 17 endpoints under 0 ps, 6 cells one flavor faster
+    ECO hold pass: 412 endpoints under 15 ps, 4 cells one flavor slower
+    ECO setup pass: 12 endpoints under 0 ps, 0 cells one flavor faster
+    ECO hold pass: 412 endpoints under 15 ps, 3 cells one flavor slower
+    ECO setup pass: 12 endpoints under 0 ps, 0 cells one flavor faster
+    ECO hold pass: 411 endpoints under 15 ps, 0 cells one flavor slower
+    ECO: 8698 of 125623 cells SL (6.92%)
+    ECO after repair: setup worst slack -8.332556900014442 ps over 12 endpoints under zero, hold worst slack -14.756307346163638 ps over 7 endpoints
+
+Routing cost 55.6 ps of setup against the +0.033 ps at global routing. 276 swaps took it to -8.3 ps over 12
+endpoints, all in ``u_leaf_reader_p2`` from ``drain_position[0]`` to bits of ``leaf_entry``. A timing session on the
+ECO's database (``report_checks`` at the slow corner, the SPEF read for each corner) shows why no swap is left: the
+path runs 901 ps from the launching clock pin, through the register's fanout tree of eleven BUFx16f and BUFx24
+buffers (fanouts up to 102 pins), a BUFx3 and five logic cells, all SL already, with 65.1 and 76.8 ps on its
+two longest wires. The clock costs it little: the launching register's clock arrives at 683.4 ps and the capturing
+register's at 611.8 ps, but 70.6 ps of reconvergence pessimism come back, so the two differ by 1.0 ps in effect. The
+cause is the fanout of ``drain_position[0]`` across the leaf reader. The hold misses are scan input paths
+(``scan_in[5]``, ``scan_in[10]``) and three shift paths at the fast corner, which met the 15 ps margin at global
+routing; their cells are R already.
+
+Fill and GDS (``make gds``) took 15 minutes, 12 of them in the stock final report; ``make pictures`` wrote the layout
+picture ``doc/images/layout.png`` from this database.
+
+Own checks, run 10
+------------------
+
+``scripts/own_checks.sh`` on run 10's final database, beside sign-off: ``SCAN SHIFT PASS`` (16 chains),
+``XRESET PASS`` (initial credits complete in cycle 26 after release), ``VT CHECK PASS`` (SLVT 6.92% of 125,674
+cells), ``FLOORPLAN CHECK PASS`` (16 chains cover all 28,846 scan registers, one clock each, none ending on a
+synchronizer's first stage) and ``BENCH PASS`` (latency), ending ``OWN CHECKS PASS``.
+
+Sign-off S10
+------------
+
+``signoff run signoff/sardonyx_are.toml -j 12 -D flow=flow --record`` on run 10's GDS, both modes, every corner, the
+checkout at commit df5214d, from 20:02 to 21:00 (58 minutes). The tool's lines, notes and long locations cut:
+
+.. code-block:: text
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 62 s
+    PASS  coverage     3 of 3 items passed, 76 s
+    PASS  bench        15 of 15 items passed, 86 s
+    PASS  design       14 of 14 items passed, 86 s
+    PASS  placement    4 of 4 items passed, 88 s
+    PASS  structure    7 of 7 items passed, 94 s
+    PASS  equiv        6 of 6 items passed, 288 s
+    PASS  crossings    6 of 6 items passed, 299 s
+    PASS  mutants      2 of 2 items passed, 386 s
+    PASS  grid         7 of 7 items passed, 606 s
+    PASS  lvs          7 of 7 items passed, 687 s
+    PASS  gatesim      22 of 22 items passed, 701 s
+    PASS  macros       7 of 7 items passed, 738 s
+    PASS  rtl          6 of 6 items passed, 920 s
+    PASS  power        4 of 4 items passed, 1077 s
+    FAIL  electrical   13 of 14 items passed, 1107 s
+            fail pending/slew/*: nothing fails under the pending row sardonyx_are:electrical:slew/*: remove the row
+    PASS  parasitics   3 of 3 items passed, 1109 s
+    FAIL  slack        41 of 48 items passed, 1117 s
+            fail setup/func/SS: -0.008333 ns (at least 0), u_leaf_reader_p2.drain_position[0]$_SDFFE_PN0P_/QN to u_leaf_reader_p2.leaf_entry[23]$_SDFFCE_PP0P_/D; 12 of 62634 endpoints miss, by 0.05281 ns in all
+            fail hold/func/SS: -0.026864 ns (at least 0), scan_in[5] to u_run_writer.channel[0].band_data[138]$_DFF_P_/SI; 4 of 62602 endpoints miss, by 0.06867 ns in all [open: ...]
+            fail hold/func/TT: -0.014701 ns (at least 0), scan_in[5] to u_run_writer.channel[0].band_data[138]$_DFF_P_/SI; 4 of 62602 endpoints miss, by 0.04576 ns in all [open: ...]
+            fail hold/func/FF: -0.012716 ns (at least 0), scan_in[10] to u_leaf_reader_p0.queue_end[1][4]$_DFFE_PP_/SI; 8 of 62602 endpoints miss, by 0.04497 ns in all [open: ...]
+            fail hold/shift/SS, hold/shift/TT, hold/shift/FF: the same figures as in func [open: ...]
+    PASS  corners      11 of 11 items passed, 1117 s
+    PASS  drc          3 of 3 items passed, 1344 s
+    FAIL  ir           2 of 3 items passed, 1687 s
+            fail pending/drop/*: nothing fails under the pending row sardonyx_are:ir:drop/*: remove the row
+    PASS  exceptions   3 of 3 items passed, 2218 s
+    PASS  constrained  19 of 19 items passed, 2220 s
+    FAIL  clocks       15 of 17 items passed, 2220 s
+            fail pending/slew/*: nothing fails under the pending row sardonyx_are:clocks:slew/*: remove the row
+            fail port_skew/func/SS/clk: 0.05113 ns (at most 0.047059), u_leaf_reader_p0.queue_end[1][5]$_DFFE_PP_/CLK at 0.663, mean 0.6118; 5 of 601 port registers over [open: ...]
+    PASS  sdc          21 of 21 items passed, 2220 s
+    FAIL  routing      6 of 7 items passed, 3192 s
+            fail pending/rules/*: nothing fails under the pending row sardonyx_are:routing:rules/*: remove the row
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF FAIL sardonyx_are (not signed off): 23 passed; failed: routing, ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Items that passed, from ``report.json``:
+
+- ir: worst static drop 1.05% on VDD (7.34 mV at ``clkbuf_4_1__f_clock_tap_net_3_regs``) and 1.23% on VSS (8.63 mV at
+  ``delaybuf_114_clk``) against 3% (S9: 8.35% and 7.09%). The estimate on the tree's database was 1.04% and 1.23%.
+- routing: 0 rule violations, 0 shorts, 0 of 130,620 nets open; 1,363,784 um of wire and 1,566,807 vias. The SRAM
+  stack gap took away S9's 8 M4 markers.
+- clocks: clock pin slew at TT at most 47.7 ps (limit 60; S9: 103.6 ps on 2 pins); port skew at TT 30.4 ps and at FF
+  19.6 ps; at SS 5 of 601 port registers over 47.06 ps, the worst 51.1 ps (S9: 7, 61.8 ps).
+- electrical: no data pin over the 320 ps transition at any corner, the worst 311.6 ps at SS (S9: 236 pins at SS,
+  worst 405 ps).
+- power: 174.5 mW on the workload at TT (S9: 180.5 mW), of which 108.0 mW in the SRAMs and 15.7 mW in the clock
+  tree.
+
+The four stale pending rows (electrical and clock slew, IR, routing) are removed, the setup miss has a row of its
+own, and the hold and port skew rows carry S10's figures. With that, every remaining failure of S10 stands on the
+pending list.
+
 What is open
 ------------
 
-Detailed routing to the end, the ECO, the GDS and a whole sign-off run of run 10. The drop, the hold at the scan inputs, the port
-skew and the slews are known only from the flow's own view or the estimates above until sign-off measures them.
+Setup at SS in func (-8.3 ps, 12 endpoints), hold on the scan inputs at every corner (-26.9 ps at SS) and the port skew
+of 5 registers at SS (51.1 ps). The physical ECO (``make eco ECO_PHYSICAL=1``) moves port registers and mends hold with
+buffers, but its detailed route has not yet run to the end on any run; it does not mend setup.

@@ -111,15 +111,15 @@ the clock tree exists. Area is standard-cell area without the macros.
      - n/a
      - n/a
    * - 10
-     - b2c74c1 (flow of 2c06373: grid with rail-end straps, BUFx8 and BUFx12f tree, SRAM stack gap, slew margin at global routing)
-     - global routing; a detailed routing trial of passes 0 and 1
-     - -13.48 placed (the flow's own repair: +0.04); -0.03 at the tree; +0.033 at global routing
-     - -155.17 placed; -0.03 at the tree; 0 at global routing
-     - -33.85 at the tree, with 10,216 hold buffers; +15.0 at global routing, 1,314 more
+     - b2c74c1 (flow of 2c06373: grid with rail-end straps, BUFx8 and BUFx12f tree, SRAM stack gap, slew margin at global routing; ECO of df5214d)
+     - GDS: detailed routing to the end, flavor ECO, fill; sign-off S10
+     - -8.3 at SS in sign-off S10 (12 endpoints, func); -8.33 after the ECO and -55.58 before it in the flow's view; +0.033 at global routing; -13.48 placed (the flow's own repair: +0.04)
+     - -52.8 in sign-off S10; 0 at global routing
+     - -26.9 at SS on scan inputs in sign-off S10; -14.76 in the flow's view after the ECO; +15.0 at global routing (1,314 buffers); -33.85 at the tree (10,216 buffers)
      - 0, 26.60% of the resource used
-     - 44,618 after the router's pass 0 and 4,495 after pass 1 (trial)
-     - 108,409 placed; 125,674 at global routing
-     - 19,625 placed
+     - 0 after the router's pass 7; sign-off S10 DRC and routing pass
+     - 108,409 placed; 125,674 at global routing and final
+     - 19,625 placed; 21,669 final (sign-off S10)
 
 Runs 6 and 7 left no database: the machine that ran them was replaced. Their figures are the flow logs' lines as read
 during the runs. Run 6 showed the layer adjustments of global routing at work (M2 42.07%, M3 41.05%, M4 43.71%, M5
@@ -191,7 +191,13 @@ Bench and sign-off runs on the RTL:
      - FAIL, 22 passed; LVS passed every item and failed only on its stale pending row, since removed; routing open on 8 M4 markers at the SRAM joints; hold, port skew, slew and IR open with S8's figures
      - 3.879
      - 3.999
+   * - S10
+     - df5214d
+     - whole sign-off of run 10, both modes, every corner
+     - FAIL, 23 passed; DRC, routing, LVS, IR (1.05% and 1.23%), slews and clock slew pass; setup at SS in func (-8.3 ps, 12 endpoints), hold on scan inputs (-26.9 ps at SS) and port skew at SS (5 registers, 51.1 ps) open; four checks failed only on stale pending rows, since removed
+     - 3.879
+     - 3.999
 
 Records: ``r01_first_synthesis.rst`` (run 1), ``r02_first_placement.rst`` (runs 2 and 3), ``r04_first_tree.rst``
-(run 4), ``r08_first_detailed_route.rst`` (runs 8 and 9, sign-off runs S8 and S9, whose figures are in ``signoff.csv``), ``r05_tree_to_gds.rst`` (run 5 and sign-off runs S5a and S5b, ), ``o01_own_checks.rst`` (own checks on bad inputs),
-``r10_grid_and_tree.rst`` (run 10), ``b02_workload_throughput.rst`` (runs B1 and B2), ``b03_mutants.rst`` (run B3).
+(run 4), ``r08_first_detailed_route.rst`` (runs 8 and 9, sign-off runs S8 and S9), ``r05_tree_to_gds.rst`` (run 5 and sign-off runs S5a and S5b), ``o01_own_checks.rst`` (own checks on bad inputs),
+``r10_grid_and_tree.rst`` (run 10 and sign-off run S10, whose figures are in ``signoff.csv``), ``b02_workload_throughput.rst`` (runs B1 and B2), ``b03_mutants.rst`` (run B3).
