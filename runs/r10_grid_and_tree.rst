@@ -276,9 +276,28 @@ The four stale pending rows (electrical and clock slew, IR, routing) are removed
 own, and the hold and port skew rows carry S10's figures. With that, every remaining failure of S10 stands on the
 pending list.
 
+Physical ECO trial, run 10
+--------------------------
+
+``make eco ECO_PHYSICAL=1`` on a copy of run 10's build folder, beside sign-off S10, with the detailed route on eight
+threads. The clock moves hung the 9 port registers beyond 44 ps from the mean (656.7 ps; S10's worst,
+``u_leaf_reader_p0.queue_end[1][5]``, among them, 52.7 ps in this view) on other leaf nets of their branch, 6.9 to
+21.1 ps from the mean by the estimate; no clock pin was slow. The repair found no slew or capacitance violation and
+took hold from -14.76 ps over 6 endpoints to +10.14 ps:
+
+.. code-block:: text
+
+    ECO after hold repair: setup worst slack -55.57898608014509 ps over 165 endpoints, hold worst slack 10.13858445696433 ps over 0 endpoints, 0 slew and 0 capacitance violations
+    ECO: 98 new or changed cells, 839 cells beside them, 1839 nets to route again
+
+The detailed route did not stop with DRT-1231 this time, but its pass 0 again went over the whole block: 63 minutes,
+a peak of 44.6 GB, 6,115 violations at its end. Pass 1 was running when this record was written; the stage has
+not reached its end, and the setup that the flavor swaps left (-8.3 ps) is not among what it repairs.
+
 What is open
 ------------
 
 Setup at SS in func (-8.3 ps, 12 endpoints), hold on the scan inputs at every corner (-26.9 ps at SS) and the port skew
 of 5 registers at SS (51.1 ps). The physical ECO (``make eco ECO_PHYSICAL=1``) moves port registers and mends hold with
-buffers, but its detailed route has not yet run to the end on any run; it does not mend setup.
+buffers, but its detailed route has not yet run to the end on any run (on run 10 its first pass took an hour over
+the whole block); it does not mend setup.
