@@ -141,3 +141,13 @@ already closed in the RTL, and the plan now states the rule.
      - Each unit's busy flag is registered first, and the interface says that IDLE follows the state two ``clk``
        cycles late
      - Timing after the tree in the run 4 record. The bench passes with the change
+   * - F5
+     - Found at sign-off S10 of run 10. Setup at SS in ``func`` missed by 8.3 ps on 12 endpoints, all from
+       ``u_leaf_reader_p2.drain_position[0]`` to ``leaf_entry`` bits, through a tree of eleven BUFx16f and BUFx24
+       with fanouts up to 102 pins (901 ps of path). Two position bits and the slot bit select every entry bit
+       among twelve row bits, so their fanout grows with the row width
+     - medium
+     - Each leaf reader keeps one copy of the drain position and slot select for each group of eight entry bits,
+       held apart in synthesis by a keep attribute, and the end marker and the entry bits of a group read that
+       group's copy
+     - Run 11's timing after placement and routing. The bench, coverage and latency bench pass with the change

@@ -57,9 +57,6 @@ module leaf_reader (
     logic         fill_slot;
     logic         drain_slot;
     logic [2:0]   drain_position;
-    logic [63:0]  slot_lane;
-    logic [63:0]  load_lane;
-    logic [63:0]  drain_lane;
     logic         at_marker;
     logic         last_item;
     logic         take;
@@ -210,11 +207,55 @@ module leaf_reader (
         assign slot_row[s] = slot_data;
     end
 
-    // Drain side
-    // A slot in its loading cycle is read straight from the SRAM output.
-    assign slot_lane = slot_row[drain_slot][drain_position[1:0]*64 +: 64];
-    assign load_lane = load_row[drain_position[1:0]*64 +: 64];
-    assign drain_lane = slot_loading[drain_slot] ? load_lane : slot_lane;
+    // Drain side, one copy of the selects for each group of eight entry bits
+    // Each entry bit picks one of twelve row bits by the lane and the slot, or the end marker's bit. Driven from
+    // drain_position and drain_slot alone, those selects reached every bit through a tree of large buffers, and that
+    // tree led the worst setup paths of the routed block. Each group's copy follows drain_position and drain_slot
+    // exactly, and keep holds synthesis from merging the copies into one register again. A slot in its loading
+    // cycle is read straight from the SRAM output.
+    localparam int LANE_GROUPS = 8;
+    localparam int GROUP_BITS = 64 / LANE_GROUPS;
+
+    logic end_flag;
+
+    for (genvar g = 0; g < LANE_GROUPS; g++) begin : g_drain
+        localparam int LOW = g * GROUP_BITS;
+
+        logic [2:0]            position_copy;
+        logic                  slot_copy;
+        logic                  group_marker;
+        logic [GROUP_BITS-1:0] group_slot_bits;
+        logic [GROUP_BITS-1:0] group_load_bits;
+        logic [GROUP_BITS-1:0] group_entry;
+
+        (* keep *) always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                position_copy <= '0;
+                slot_copy <= 1'b0;
+            end else if (take) begin
+                if (last_item) begin
+                    position_copy <= '0;
+                    slot_copy <= !drain_slot;
+                end else begin
+                    position_copy <= drain_position + 1'b1;
+                end
+            end
+        end
+
+        assign group_slot_bits = slot_row[slot_copy][position_copy[1:0]*64 + LOW +: GROUP_BITS];
+        assign group_load_bits = load_row[position_copy[1:0]*64 + LOW +: GROUP_BITS];
+        assign group_marker = position_copy == slot_count[slot_copy];
+
+        always_ff @(posedge clk) begin
+            if (take) begin
+                group_entry <= group_marker ? END_ENTRY[LOW +: GROUP_BITS]
+                             : slot_loading[slot_copy] ? group_load_bits : group_slot_bits;
+            end
+        end
+
+        assign leaf_entry[LOW +: GROUP_BITS] = group_entry;
+    end
+
     assign at_marker = drain_position == slot_count[drain_slot];
     assign last_item = slot_end[drain_slot] ? at_marker : (drain_position + 3'd1 == slot_count[drain_slot]);
     assign take = slot_valid[drain_slot] & (!leaf_valid | leaf_pop);
@@ -229,9 +270,11 @@ module leaf_reader (
 
     always_ff @(posedge clk) begin
         if (take) begin
-            leaf_entry <= at_marker ? END_ENTRY : {1'b0, drain_lane};
+            end_flag <= at_marker;
         end
     end
+
+    assign leaf_entry[64] = end_flag;
 
     assign busy = head_valid | (|slot_valid) | leaf_valid | buffer_free | credit;
 
