@@ -58,8 +58,9 @@ set egress_inputs [get_ports {tx_ready}]
 set egress_outputs [get_ports {tx_valid tx_data[*] tx_dense tx_group[*] tx_count[*] tx_end}]
 set register_inputs [get_ports {mgmt_req mgmt_we mgmt_addr[*] mgmt_wdata[*]}]
 set register_outputs [get_ports {mgmt_ack mgmt_rdata[*]}]
-set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
-    scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_scan_data [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+    scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_scan_inputs [concat [get_ports scan_en] $core_scan_data]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
     scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set mgmt_scan_inputs [get_ports {scan_in[15]}]
@@ -107,6 +108,19 @@ set_input_delay {*}$mgmt_outside -max [expr {0.3 * $mgmt_period}] $mgmt_scan_inp
 set_input_delay {*}$mgmt_outside -min 0 $mgmt_scan_inputs
 set_output_delay {*}$mgmt_outside -max [expr {0.3 * $mgmt_period}] $mgmt_scan_outputs
 set_output_delay {*}$mgmt_outside -min 0 $mgmt_scan_outputs
+
+# Port hold margin of the flow
+# Routing moved the hold slack of port paths by up to 40 ps from the tree's estimate (run 10: scan_in[5] met the
+# flow's 15 ps margin at global routing and missed by 26.9 ps at sign-off). The flow therefore repairs every data
+# port's path against minimum delays 25 ps below the interface's, and sign-off's modes keep the interface's own.
+if {$mode eq "flow"} {
+    set port_hold_margin 25.0
+    set_input_delay {*}$core_outside -min -$port_hold_margin [concat $ingress_inputs $egress_inputs $core_scan_data]
+    set_output_delay {*}$core_outside -min -$port_hold_margin \
+        [concat $credit_outputs $egress_outputs $core_scan_outputs]
+    set_input_delay {*}$mgmt_outside -min -$port_hold_margin [concat $register_inputs $mgmt_scan_inputs]
+    set_output_delay {*}$mgmt_outside -min -$port_hold_margin [concat $register_outputs $mgmt_scan_outputs]
+}
 
 # Resets
 # rst_n and mgmt_rst_n assert asynchronously and reach only their reset synchronizers, so the

@@ -12,8 +12,11 @@ FLOW_LOGS = $(FLOW_WORK)/logs/asap7/sardonyx_are/base
 # DFFHQx4 has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
 
+# Stages other than detailed routing run on ten threads, pinned so that a run repeats; the rest of the
+# machine's fifteen cores are left to benches and reports beside the run.
+STAGE_CORES = 10
 ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=flow/config.mk DESIGN_JSON=$(DESIGN_JSON) WORK_HOME=$(FLOW_WORK) NUM_CORES=6 \
+	DESIGN_CONFIG=flow/config.mk DESIGN_JSON=$(DESIGN_JSON) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(STAGE_CORES) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_ARGS)
 
 FLOW_SOURCES = $(DESIGN_JSON) $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))" 2>/dev/null)
