@@ -19,7 +19,10 @@ chunk boundaries too. An empty list is a chunk of one beat with ``rx_keep`` zero
 set.
 
 For each step the block sends every index that appears in at least one peer's list exactly once, with the sum of its
-values over all peers, in increasing index order. Sums wrap modulo 2^32. An index whose sum is zero is still sent.
+values over all peers, in increasing index order. In release 1.0 the sums wrap modulo 2^32. The ECO revision
+instead clamps each exact sum to the signed 32-bit range and flags an overflow in ``ERRORS`` bit 3, by the rule that
+the specification gives under Late change. Everything else in this document holds for both revisions. An index whose
+sum is zero is still sent.
 The step's last beat has ``tx_end`` set. Steps leave the block in the order in which they were completed at
 ingress, and a step is complete when all eight peers have sent their ``rx_eol`` beat for it.
 
@@ -261,7 +264,8 @@ and its write is ignored, and it is acknowledged as usual.
      - ``ERRORS``
      - RW1C
      - 0
-     - Bit 0 credit overrun, bit 1 chunk length, bit 2 index order, bit 3 reserved (reads 0), bit 4 beat format
+     - Bit 0 credit overrun, bit 1 chunk length, bit 2 index order, bit 3 sum overflow in the ECO revision (reserved
+       in release 1.0), bit 4 beat format
    * - 0x0014
      - ``STEPS``
      - RO
@@ -300,6 +304,40 @@ and completes with it clears ``STATUS.NO_CORE``.
 A write to ``DENSE_THRESHOLD`` updates the register port's copy and is acknowledged once the new value has landed in
 the core, or at once if the core is in reset.
 
+Every ``ERRORS`` bit is sticky and is cleared by writing 1 to it. A bit written with 0 keeps its value. A read
+samples the register in one core cycle between the request and the acknowledge, and a write clears in one such cycle.
+Bit 3 differs between the two revisions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Release 1.0
+     - ECO revision
+   * - An index's exact sum lies outside -2^31 to 2^31 - 1
+     - Nothing, the sum wraps
+     - Bit 3 is set. It is set after the last value of that index is taken at ingress and before the egress beat that
+       carries the clamped sum is transferred
+   * - A sum reaches -2^31 or 2^31 - 1 exactly
+     - Nothing
+     - Nothing
+   * - Read of ``ERRORS``
+     - Bit 3 reads 0
+     - Bit 3 reads 1 from an overflow until it is cleared or the core is reset
+   * - Write of 1 to bit 3
+     - Ignored
+     - Clears bit 3, unless an overflow is recorded in the same core cycle
+   * - ``rst_n`` alone
+     - Bit 3 stays 0
+     - Clears bit 3 with the other error bits. An overflow in a step that the reset cuts is lost and does not set
+       the bit after the reset
+   * - ``mgmt_rst_n`` alone
+     - Bit 3 stays 0
+     - Bit 3 keeps its value, and an overflow during the reset is still recorded
+   * - Both resets
+     - Bit 3 stays 0
+     - Clears bit 3
+
 Where requests meet
 -------------------
 
@@ -316,6 +354,16 @@ Where requests meet
      - The clear wins and that count is lost. Counts after the acknowledge are kept
    * - An ``ERRORS`` write of 1 in the cycle in which the same error occurs again
      - The new error wins, so the bit stays set
+   * - An ``ERRORS`` write of 1 to bit 3 while an index overflows (ECO revision)
+     - A write acknowledged before the index's last value is taken at ingress leaves bit 3 set once the overflow is
+       recorded. A write requested after the beat with the clamped sum is transferred clears it, if no later index
+       overflows. In between bit 3 may end either way
+   * - A read of ``ERRORS`` while an index overflows (ECO revision)
+     - A read requested after the beat with the clamped sum is transferred returns bit 3 set, unless a clear came in
+       between. A read acknowledged before the index's last value is taken at ingress does not show this overflow. In
+       between either value may be returned
+   * - An ``ERRORS`` write cut by ``mgmt_rst_n`` before its acknowledge
+     - The write may or may not have cleared its bits, since the core may already have performed it
    * - A read of a counter while it counts
      - The value is sampled in one core cycle between the request and the acknowledge
    * - Two chunks of different peers in the same cycle

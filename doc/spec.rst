@@ -201,6 +201,9 @@ close with at least 60 ps of slack at the slow corner, because the late change w
 are kept. A tuple that leaves nothing to send makes no transfer, except at a step's end. The end-marker tuple
 flushes the carry and sets ``out_step_end``, with ``out_count`` zero if nothing is pending.
 
+This is release 1.0's combine, whose sums wrap modulo 2^32. The ECO revision's saturating combine is described
+under Late change.
+
 Formatter
 ~~~~~~~~~
 
@@ -246,6 +249,12 @@ block to roughly 95,000, still far from 50,000, while the root rate would fall t
 throughput goals of 3.8 and 3.95 entries a cycle. A width of 3 gives node widths of 1, 1 and 3 and also delivers two
 entries a cycle. No width within the accepted range reaches the planned size, so the planned size is corrected here
 to about 105,000 synthesized cells, and the FIFO depths stay set for throughput.
+
+The requirement's 50,000 cells is an estimate, and the limits hold the synthesized cells to one and a half times a
+planned size of 100,000. The frozen RTL synthesized to 108,532 cells, and with the leaf readers' copies of the drain
+selects (design review F5) to 109,377. Placement, the clock tree and repair add cells that synthesis does not count.
+Run 10 had 125,674 cells at global routing: 70,255 logic cells, 29,053 registers and clock gates, 11,529 hold
+buffers, 10,206 repair and port buffers, 4,580 clock buffers and 51 tie cells, with taps and SRAMs not counted.
 
 The excess over the estimate lies mostly in units that the estimate priced at one clock gate per storage group but
 that hold wide data in several pipeline registers with hold multiplexers: the leaf readers (about 2,500 cells each,
@@ -529,3 +538,110 @@ RTL freeze
 The RTL of release 1.0 is frozen at commit b2c74c1, together with the outline (Floorplan) and the pin order. Each
 later RTL change needs a reason from a report, a review finding or a failing test, given in its commit message and
 in the design review, and it must keep the outline, the pins and the port timing of the interface document.
+
+Late change
+-----------
+
+Once the block is closed, the combine changes to saturate instead of wrap. The change is an ECO on the closed
+database, with the RTL of release 1.0 left as it is and the change applied to a copy, so there are two revisions of
+the block. Release 1.0 wraps its sums modulo 2^32 and keeps bit 3 of ``ERRORS`` reserved. The ECO revision
+saturates its sums and uses bit 3 as a sticky overflow flag. Everything else in this document holds for both.
+
+Saturating sums
+~~~~~~~~~~~~~~~
+
+In the ECO revision the exact sum of every peer's value for one index is clamped once, at the combine output, to
+the signed 32-bit range of -2^31 to 2^31 - 1. The index overflows when its exact sum lies outside that range, and
+an overflow sets ``ERRORS`` bit 3. A sum that reaches a limit exactly is sent as it is and sets no flag. Nothing is
+clamped while the sum is built, so the result and the flag never depend on the order in which equal indices leave
+the tree.
+
+The order matters as soon as a clamp sits inside the loop. Take +0x7FFFFFFF, +0x7FFFFFFF, -0x80000000 and
+-0x7FFFFFFF on one index. The exact sum is -1, which the ECO revision sends as 0xFFFFFFFF with no flag in every
+order. A clamp at each add would give 0x7FFFFFFF after the first two values, -1 after the third and -2^31 after the
+fourth, with the flag set, while the order -0x80000000, +0x7FFFFFFF, +0x7FFFFFFF, -0x7FFFFFFF never leaves the
+range and gives -1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exact sum
+     - Release 1.0 (wraps)
+     - ECO revision
+     - ``ERRORS`` bit 3 in the ECO revision
+   * - 2^31 - 1
+     - 0x7FFFFFFF
+     - 0x7FFFFFFF
+     - not set
+   * - 2^31
+     - 0x80000000
+     - 0x7FFFFFFF
+     - set
+   * - 8 x (2^31 - 1)
+     - 0xFFFFFFF8
+     - 0x7FFFFFFF
+     - set
+   * - -2^31
+     - 0x80000000
+     - 0x80000000
+     - not set
+   * - -2^31 - 1
+     - 0x7FFFFFFF
+     - 0x80000000
+     - set
+   * - 8 x (-2^31)
+     - 0x00000000
+     - 0x80000000
+     - set
+
+At most eight values meet on one index, one from each peer, since a repeat within one peer's list is an order
+violation and its lane is kept with value zero. Eight values lie between -2^34 and 2^34 - 8, so the exact sum needs
+35 bits. The ECO widens the lane sums and the carry to 35 bits, each value sign-extended as it enters stage 1. At
+``ROOT_WIDTH`` 4 the registered sums are the four first-level partial sums, the four stage 3 lane totals, the first
+and last sums of stage 3 and the carry, so the widening adds 33 flops. The carry loop then holds a 35-bit add, for
+which release 1.0 keeps 60 ps of slack at the slow corner (see Combine), and the clamp stays outside it.
+
+The clamp and the overflow test sit between the output slots and the output register, where a sum is final: an
+output slot holds either the carry, which is emitted only once the next tuple shows that its index does not
+continue, or a run that ended inside a tuple. Each slot is clamped on its own. The output register holds one
+overflow flag, set when any valid slot that it takes overflowed, and the combine pulses ``error_overflow`` for one
+cycle when that register is transferred to the formatter. ``core_registers`` takes the pulse into its error event
+register beside the four ingress errors, so it reaches ``ERRORS`` bit 3 at the second ``clk`` edge after the
+transfer. The formatter needs at least four edges to bring the same entry to the egress pins (arrival register, row
+write, row read and beat), so the bit is set before the beat that carries the clamped sum can be transferred.
+
+Overflow flag
+~~~~~~~~~~~~~
+
+Bit 3 is one more bit of the core's error register and follows the same path as the other four: it is set by its
+event, a write of 1 clears it, and a new event wins over a clear in the same cycle. Its read and clear cross between
+the clocks in the existing status and clear crossings, as held data qualified by their synchronizers. The clear
+already has its bit in the crossing's 9-bit write data, and the read uses bit 3 of the answer registers on both
+sides, which release 1.0 holds at zero. The bit lives in the core, so ``rst_n`` clears it and ``mgmt_rst_n`` alone
+leaves it as it is. The interface document, Registers, gives what a read and a write see.
+
+The reference model gives both revisions: ``AreModel`` wraps by default and saturates with ``saturating`` set, and
+it then also reports the windows of each step in which a sum overflowed. The saturating golden cases are in
+``tests/cases_saturating``, in the format of ``tests/cases``, and each expected file names the windows with an
+overflow in a comment line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Covers
+   * - ``saturate_at_limits``
+     - Sums that end exactly on either limit, many after partial sums far beyond it, in sparse and dense windows
+   * - ``saturate_four_value_orders``
+     - The four values above on every choice and order of four peers (840 distinct placements)
+   * - ``saturate_both_limits``
+     - One past each limit, eight values at each limit, random sums beyond both limits
+   * - ``overflow_dense_window``
+     - One overflow in a dense window, beside a dense and a sparse window without one
+   * - ``overflow_sparse_window``
+     - An overflow in a sparse window of the second of three steps
+   * - ``overflow_across_beats``
+     - Eight-value overflows starting in each root lane, a five-value run across two root tuples, an overflow on the
+       step's last index and on index 0xFFFFFFFF
+   * - ``saturate_repeat_dropped``
+     - A repeated index whose value would overflow is dropped as an order violation, and the sum stays at the limit

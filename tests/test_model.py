@@ -1,5 +1,7 @@
 """Reference and tree cycle models against hand-worked cases."""
 
+import itertools
+import random
 import sys
 from pathlib import Path
 
@@ -9,6 +11,8 @@ MODEL_FOLDER = Path(__file__).resolve().parent.parent / "model"
 sys.path.insert(0, str(MODEL_FOLDER))
 
 from are_model import (  # noqa: E402
+    ERROR_ORDER,
+    ERROR_OVERFLOW,
     AreModel,
     EgressBeat,
     IngressBeat,
@@ -19,6 +23,9 @@ from are_model import (  # noqa: E402
 import tree_cycle_model  # noqa: E402
 
 CASE_FOLDER = Path(__file__).resolve().parent / "cases"
+SATURATING_FOLDER = Path(__file__).resolve().parent / "cases_saturating"
+SUM_MAX = 0x7FFFFFFF
+SUM_MIN = -0x80000000
 
 
 def single_chunk_step(lists):
@@ -244,6 +251,173 @@ def test_golden_cases_match_model():
         model = AreModel()
         assert model.run(read_input(path)) == expected, path.name
         assert model.registers == registers, path.name
+
+
+# Saturating combine of the ECO revision
+
+def saturating_step(lists, threshold=128):
+    model = AreModel(threshold, saturating=True)
+    beats = model.run(single_chunk_step(lists))
+    return beats, model
+
+
+def test_four_value_example_in_every_peer_order():
+    values = (SUM_MAX, SUM_MAX, SUM_MIN, -SUM_MAX)
+    for peers in itertools.permutations(range(8), 4):
+        lists = {peer: [(0x40, value)] for peer, value in zip(peers, values)}
+        for saturating in (True, False):
+            model = AreModel(saturating=saturating)
+            beats = model.run(single_chunk_step(lists))
+            assert beats == [sparse([(0x40, 0xFFFFFFFF)], end=True)], (peers, saturating)
+            assert model.step_overflows == [{}], peers
+            assert model.registers.errors == 0, peers
+
+
+@pytest.mark.parametrize("values, wrapped, saturated, overflow", [
+    ([SUM_MAX], 0x7FFFFFFF, 0x7FFFFFFF, False),
+    ([0x40000000, 0x3FFFFFFF], 0x7FFFFFFF, 0x7FFFFFFF, False),
+    ([SUM_MAX, 1], 0x80000000, 0x7FFFFFFF, True),
+    ([SUM_MAX] * 8, 0xFFFFFFF8, 0x7FFFFFFF, True),
+    ([SUM_MIN], 0x80000000, 0x80000000, False),
+    ([-0x40000000, -0x40000000], 0x80000000, 0x80000000, False),
+    ([SUM_MIN, -1], 0x7FFFFFFF, 0x80000000, True),
+    ([SUM_MIN] * 8, 0x00000000, 0x80000000, True),
+    ([SUM_MAX] * 4 + [-SUM_MAX] * 3, 0x7FFFFFFF, 0x7FFFFFFF, False),
+    ([SUM_MIN] * 4 + [SUM_MAX] * 3 + [3], 0x80000000, 0x80000000, False),
+    ([SUM_MAX, SUM_MIN] * 3 + [SUM_MAX, 3], 0x7FFFFFFF, 0x7FFFFFFF, False),
+])
+def test_sums_at_and_beyond_the_limits(values, wrapped, saturated, overflow):
+    lists = {peer: [(0x123, value)] for peer, value in enumerate(values)}
+    for order in (lists, {7 - peer: entries for peer, entries in lists.items()}):
+        beats, model = saturating_step(order)
+        assert beats == [sparse([(0x123, saturated)], end=True)]
+        assert model.step_overflows == [{0x1: [0x123]} if overflow else {}]
+        assert model.registers.errors == (ERROR_OVERFLOW if overflow else 0)
+
+        wrapping = AreModel()
+        assert wrapping.run(single_chunk_step(order)) == [sparse([(0x123, wrapped)], end=True)]
+        assert wrapping.step_overflows == [{}]
+        assert wrapping.registers.errors == 0
+
+
+def test_overflow_reported_by_window_dense_and_sparse():
+    dense = [((0x1 << 8) | offset, 1) for offset in range(129)]
+    lists = {0: dense + [(0x2A0, SUM_MIN), (0x2A1, 5), (0x305, 6)],
+             1: [(0x150, SUM_MAX), (0x2A0, SUM_MIN)],
+             2: [(0x150, SUM_MAX), (0x305, SUM_MAX - 6)]}
+    beats, model = saturating_step(lists)
+    assert model.step_overflows == [{0x1: [0x150], 0x2: [0x2A0]}]
+    assert model.overflow
+    assert model.registers.errors == ERROR_OVERFLOW
+
+    lane_of_0x150 = (beats[10].data >> 0) & 0xFFFFFFFF
+    assert (beats[10].dense, beats[10].group) == (True, 0x150 >> 3)
+    assert lane_of_0x150 == 0x7FFFFFFF
+    assert beats[-1] == sparse([(0x2A0, 0x80000000), (0x2A1, 5), (0x305, 0x7FFFFFFF)], end=True)
+
+
+def test_overflow_flag_stays_set_through_later_steps():
+    model = AreModel(saturating=True)
+    model.run(single_chunk_step({0: [(0x10, SUM_MAX)], 1: [(0x10, SUM_MAX)]}))
+    model.run(single_chunk_step({0: [(0x10, 1)], 1: [(0x10, 2)]}))
+    assert model.step_overflows == [{0x0: [0x10]}, {}]
+    assert model.registers.errors == ERROR_OVERFLOW
+    assert model.beats[-1] == sparse([(0x10, 3)], end=True)
+
+
+def test_repeated_index_adds_no_ninth_value():
+    records = [IngressBeat.of(0, [(0x30, SUM_MAX), (0x30, SUM_MAX)], last=True, eol=True)]
+    records += [IngressBeat.of(peer, [(0x30, 0)], last=True, eol=True) for peer in range(1, 8)]
+    model = AreModel(saturating=True)
+    assert model.run(records) == [sparse([(0x30, 0x7FFFFFFF)], end=True)]
+    assert model.registers.errors == ERROR_ORDER
+    assert model.step_overflows == [{}]
+
+
+def test_saturating_sums_do_not_depend_on_peer_order():
+    for seed in range(20):
+        generator = random.Random(seed)
+        indices = sorted(generator.sample(range(0x200), 60))
+        lists = {peer: [] for peer in range(8)}
+        for index in indices:
+            for peer in generator.sample(range(8), generator.randint(1, 8)):
+                value = generator.choice([SUM_MAX, SUM_MIN, -SUM_MAX, generator.randint(SUM_MIN, SUM_MAX)])
+                lists[peer].append((index, value))
+        exact = {}
+        for entries in lists.values():
+            for index, value in entries:
+                exact[index] = exact.get(index, 0) + value
+        clamped = {index: min(max(total, SUM_MIN), SUM_MAX) & 0xFFFFFFFF for index, total in exact.items()}
+        flagged = sorted(index for index, total in exact.items() if not SUM_MIN <= total <= SUM_MAX)
+
+        beats, model = saturating_step(lists)
+        assert beats == AreModel(saturating=True).run(
+            single_chunk_step({peer: [(index, value & 0xFFFFFFFF) for index, value in entries]
+                               for peer, entries in lists.items()}))
+        sent = {}
+        for beat in beats:
+            for lane in range(beat.count):
+                word = (beat.data >> (64 * lane)) & ((1 << 64) - 1)
+                sent[word >> 32] = word & 0xFFFFFFFF
+        assert sent == clamped, seed
+        assert sorted(sum(model.step_overflows[0].values(), [])) == flagged, seed
+
+        for _ in range(5):
+            order = list(range(8))
+            generator.shuffle(order)
+            permuted_beats, permuted = saturating_step({order[peer]: lists[peer] for peer in range(8)})
+            assert permuted_beats == beats, (seed, order)
+            assert permuted.step_overflows == model.step_overflows, (seed, order)
+
+
+def overflow_windows(path):
+    """Windows with an overflow by step, as the case file's header gives them."""
+    for line in path.read_text().splitlines():
+        if line.startswith("// Windows with an overflow: "):
+            windows = []
+            for step in line.split(": ", 1)[1].split(", "):
+                names = step.split()[2:]
+                windows.append([] if names == ["none"] else [int(name, 16) for name in names])
+            return windows
+    raise ValueError(f"{path} has no overflow line")
+
+
+def test_saturating_golden_cases_match_model():
+    inputs = sorted(SATURATING_FOLDER.glob("*.in.hex"))
+    assert len(inputs) >= 7
+    flagged = 0
+    for path in inputs:
+        output = path.with_name(path.name.replace(".in.hex", ".out.hex"))
+        expected, registers = read_output(output)
+        model = AreModel(saturating=True)
+        assert model.run(read_input(path)) == expected, path.name
+        assert model.registers == registers, path.name
+        assert [sorted(windows) for windows in model.step_overflows] == overflow_windows(output), path.name
+
+        # Wrapping and saturating sums differ exactly when a case overflows
+        wrapping = AreModel()
+        wrapped = wrapping.run(read_input(path))
+        assert wrapping.registers.errors == registers.errors & ~ERROR_OVERFLOW, path.name
+        if registers.errors & ERROR_OVERFLOW:
+            flagged += 1
+            assert wrapped != expected, path.name
+        else:
+            assert wrapped == expected, path.name
+    assert flagged >= 4
+
+
+def test_overflow_across_beats_starts_in_every_root_lane():
+    lists = {peer: [] for peer in range(8)}
+    finished = set()
+    for record in read_input(SATURATING_FOLDER / "overflow_across_beats.in.hex"):
+        if isinstance(record, IngressBeat) and record.peer not in finished:
+            lists[record.peer] += [record.lane(lane) for lane in range(bin(record.keep).count("1"))]
+            if record.eol:
+                finished.add(record.peer)
+    stream = sorted(index for entries in lists.values() for index, _ in entries)
+    eight_value_starts = [position % 4 for position, index in enumerate(stream)
+                          if stream.count(index) == 8 and (position == 0 or stream[position - 1] != index)]
+    assert sorted(eight_value_starts) == [0, 1, 2, 3]
 
 
 # Tree cycle model
