@@ -75,3 +75,4 @@ pictures: final-report
 		doc/images/congestion.png
 	convert $(FLOW_WORK)/final.png -resize 1000x -colors 64 -set comment "Written by make pictures" \
 		doc/images/layout.png
+include eco/eco.mk
