@@ -61,7 +61,8 @@ consumer must be able to take a transfer in every cycle in which it showed ``roo
    * - ``combine``
      - ``root_valid``, ``root_tuple``, ``out_room``
      - ``root_room``, ``out_valid``, ``out_count[2:0]``, ``out_entries[ROOT_WIDTH][63:0]``, ``out_step_end``,
-       ``busy``
+       ``busy``. In the ECO revision the entries leave on ``out_clamped[ROOT_WIDTH][63:0]`` in place of
+       ``out_entries``, and ``error_overflow`` is added (see Late change)
    * - ``formatter``
      - the combine's ``out_*``, ``threshold[8:0]``, window SRAM read data, ``tx_ready`` pin
      - ``out_room``, window SRAM ports, ``tx_*`` pins, ``step_done``, ``dense_done``, ``sparse_done[2:0]``,
@@ -513,7 +514,7 @@ beat against a scoreboard that applies the interface's rules to the lists that t
    * - ``index_edges``
      - Index 0 and 0xFFFFFFFF from one peer and all peers with the next step arriving (R2), empty steps (R3), five
        empty lists from peer 0 while peer 1, its first-level sibling, lags before and after its first chunk (S4),
-       peers ending far apart, wrapping and zero sums
+       peers ending far apart, wrapping (in the ECO revision saturating) and zero sums
    * - ``window_edges``
      - Fills 0, 1, 128, 129, 255 and 256 at thresholds 128, 0, 256, 255 and 511, and rows holding two to four windows
        with different decisions
@@ -522,6 +523,18 @@ beat against a scoreboard that applies the interface's rules to the lists that t
        rate printed
    * - ``random_ready``
      - Random steps and chunking with ``tx_ready`` random and stalls of up to 300 cycles
+   * - ``saturation``
+     - ECO revision only. The seven saturating golden cases compared beat for beat and register by register, sums
+       beyond and exactly at both limits, the four values of R4 in all 24 peer assignments over four peer sets
+       (192 sums of -1 with no flag), overflows in a dense and a sparse window, completed by a later root tuple and
+       on a step's last index, writes of ``ERRORS`` that keep or clear bit 3, ``rst_n`` alone, ``mgmt_rst_n``
+       alone and both at minimum length with bit 3 read in the first cycle after, a held overflowed step cut by
+       ``rst_n``, overflowing beats during ``rst_n``, an overflow taken and sent during ``mgmt_rst_n``, and
+       ``mgmt_rst_n`` in each ``clk`` cycle of a write of 1 to bit 3
+
+The ECO revision's bench comes from the late change's bench patch and has the twelve runs above
+(``make eco-bench``). Its scoreboard clamps every sum, and every read of ``ERRORS`` in every run checks bit 3
+against the interface's rules.
 
 The leaf-to-root latency bench (``tb/tree_latency_tb.sv``, ``make latency``) covers R1, and the reference model's
 tests (``tests/test_model.py``) check the model against the interface's examples. Sign-off's coverage check reads
@@ -596,29 +609,93 @@ range and gives -1.
 
 At most eight values meet on one index, one from each peer, since a repeat within one peer's list is an order
 violation and its lane is kept with value zero. Eight values lie between -2^34 and 2^34 - 8, so the exact sum needs
-35 bits. The ECO widens the lane sums and the carry to 35 bits, each value sign-extended as it enters stage 1. At
-``ROOT_WIDTH`` 4 the registered sums are the four first-level partial sums, the four stage 3 lane totals, the first
-and last sums of stage 3 and the carry, so the widening adds 33 flops. The carry loop then holds a 35-bit add, for
-which release 1.0 keeps 60 ps of slack at the slow corner (see Combine), and the clamp stays outside it.
+35 bits. The ECO widens the lane sums and the carry to 35 bits, each value sign-extended as it enters stage 1. The
+carry loop then holds a 35-bit add, for which release 1.0 must keep at least 60 ps of slack at the slow corner (see
+Combine), and the clamp stays outside it.
 
-The clamp and the overflow test sit between the output slots and the output register, where a sum is final: an
-output slot holds either the carry, which is emitted only once the next tuple shows that its index does not
-continue, or a run that ended inside a tuple. Each slot is clamped on its own. The output register holds one
-overflow flag, set when any valid slot that it takes overflowed, and the combine pulses ``error_overflow`` for one
-cycle when that register is transferred to the formatter. ``core_registers`` takes the pulse into its error event
-register beside the four ingress errors, so it reaches ``ERRORS`` bit 3 at the second ``clk`` edge after the
-transfer. The formatter needs at least four edges to bring the same entry to the egress pins (arrival register, row
-write, row read and beat), so the bit is set before the beat that carries the clamped sum can be transferred.
+Synthesis keeps only the bits that each register's widest sum needs. A sum of n sign-extended values needs
+32 + ceil(log2 n) bits, and the bits above that are copies of its sign, which synthesis merges. A register that
+holds one value gains nothing, and the stage 3 total of the highest lane is never read, since that lane's run always
+stays in the carry. At ``ROOT_WIDTH`` 4 the widening therefore adds 13 flops, not the 33 that 35 bits in every
+registered sum would take, and the ECO adds 19 flops in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Values in its widest sum
+     - Flops added
+   * - First-level partial sums, lanes 1 to 3
+     - 2
+     - 3
+   * - Stage 3 lane totals, lanes 1 and 2
+     - 2 and 3
+     - 3
+   * - First and last sums of stage 3
+     - 4
+     - 4 (2 each)
+   * - Carry
+     - 8
+     - 3
+   * - Output register, upper bits of lane 0 (below)
+     - 8
+     - 3
+   * - Output register, overflow flag of lanes 1 to 3
+     -
+     - 1
+   * - ``core_registers``, error event and sticky bit
+     -
+     - 2
+   * - Register crossing (see Overflow flag)
+     -
+     - 0
+   * - Total
+     -
+     - 19
+
+With ``synth -flatten`` in yosys the whole block goes from 29,160 flops in release 1.0 to 29,179 in the ECO
+revision. The architecture planned about seven, for the carry's three new bits, the sticky bit and its bits in the
+crossing. The crossing needs no flop, but every registered sum ahead of the carry widens with it, and the lane 0
+clamp after the output register keeps three more bits and a flag.
+
+A sum is final in the output slots. A slot holds either the carry, which is emitted only once the next tuple shows
+that its index does not continue, or a run that ended inside a tuple. Only the first run of a tuple adds to the
+carry, and the carry itself is not emitted in that cycle, so the carry's new sum always lands in lane 0 of the
+output register. Lanes 1 to 3 take only runs that ended inside the tuple. Each of them is clamped and tested for
+overflow on its own between the slots and the output register, and the register holds one overflow flag for the
+three. Lane 0 keeps its exact 35-bit sum through the output register, with the upper three bits in a register of
+their own, and is clamped and tested after it. Clamping the carry's new sum ahead of the register would put about
+170 ps on the path from the carry add. That figure is an estimate from a rough placement and repair of the combine
+alone at the slow corner, not a flow figure. The assertion ``carry_in_lane_0`` in the combine fails if the carry's
+new sum reaches any lane but lane 0.
+
+The clamped entries leave the combine on a new port, ``out_clamped``, which feeds the formatter in place of
+``out_entries``. ``out_entries`` keeps naming the output register, so its flops keep their names in the closed
+layout.
+
+The combine raises ``error_overflow`` in a cycle in which the output register is transferred to the formatter
+(``out_valid`` high) and either its flag or lane 0's test shows an overflow. The signal is not registered in the
+combine. ``core_registers`` takes it into its error event register beside the four ingress errors at the edge that
+completes the transfer, and ``ERRORS`` bit 3 is set at the next ``clk`` edge. The same transfer edge loads the
+formatter's arrival register, and the entry still needs a row write, a row read and a beat register before it is on
+the egress pins, so the bit is set before the beat that carries the clamped sum can be transferred.
 
 Overflow flag
 ~~~~~~~~~~~~~
 
-Bit 3 is one more bit of the core's error register and follows the same path as the other four: it is set by its
-event, a write of 1 clears it, and a new event wins over a clear in the same cycle. Its read and clear cross between
-the clocks in the existing status and clear crossings, as held data qualified by their synchronizers. The clear
-already has its bit in the crossing's 9-bit write data, and the read uses bit 3 of the answer registers on both
-sides, which release 1.0 holds at zero. The bit lives in the core, so ``rst_n`` clears it and ``mgmt_rst_n`` alone
-leaves it as it is. The interface document, Registers, gives what a read and a write see.
+Bit 3 is one more bit of the core's error register and follows the same path as the other four. It is set by its
+event, a write of 1 clears it, and a new event wins over a clear in the same cycle. In ``core_registers`` it is bit
+4 of the error vector and is read at register bit 3, so release 1.0's four error flops keep their names in the
+closed layout.
+
+The read and the clear use the register crossing of release 1.0 as it is, as held data qualified by the request and
+acknowledge synchronizers, and the crossing gains no flop. A clear arrives as bit 3 of the request's 9-bit write
+data, which already carries bit 3 of a ``DENSE_THRESHOLD`` write. A read returns the bit as bit 3 of the 32-bit
+answer, held in ``answer_data`` in the core and in ``answer_captured`` in the register port. Release 1.0 already
+uses that bit for the counter reads (``STEPS``, ``DENSE``, ``SPARSE`` and ``ENTRIES``) and holds it at zero only
+for ``ERRORS`` and ``STATUS``, so the ECO changes only the core's read multiplexer. The bit lives in the core, so
+``rst_n`` clears it and ``mgmt_rst_n`` alone leaves it as it is. The interface document, Registers, gives what a
+read and a write see.
 
 The reference model gives both revisions: ``AreModel`` wraps by default and saturates with ``saturating`` set, and
 it then also reports the windows of each step in which a sum overflowed. The saturating golden cases are in
