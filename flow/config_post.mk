@@ -37,3 +37,5 @@ export SCAN_RESTITCH = 1
 # margin than placement needed. The first pass met 10 ps at the tree and then had 6,996 hold
 # endpoints at global routing, and 25 ps put 29,412 endpoints under the margin at the tree.
 export HOLD_SLACK_MARGIN = 15
+# Delay cells that the tree's hold repair may use, none by default (flow/cts_post.tcl)
+export HOLD_DELAY_CELLS ?=

@@ -99,11 +99,6 @@ proc hang_sram_clocks {} {
 }
 hang_sram_clocks
 
-if {$::env(SCAN_RESTITCH)} {
-    source [file join [file dirname [info script]] scan_restitch.tcl]
-    restitch_scan_chains
-}
-
 # Constraints with the built tree
 # SDC_FILE is unset in this step, so the path comes under the project's own name.
 # The port budgets take the mean register arrival of this session, so the parasitics come first.
@@ -111,6 +106,26 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set ::clock_tree_built 1
 source $::env(SARDONYX_SDC)
+puts "Clock tree: constraints read at [clock format [clock seconds] -format %T]"
+
+# Scan chains by leaf, with their ends chosen by clock arrival
+source [file join [file dirname [info script]] clock_nets.tcl]
+source [file join [file dirname [info script]] port_registers.tcl]
+if {$::env(SCAN_RESTITCH)} {
+    source [file join [file dirname [info script]] scan_restitch.tcl]
+    restitch_scan_chains
+    puts "Clock tree: scan chains stitched at [clock format [clock seconds] -format %T]"
+}
+
+# Timing graph rebuilt
+# The chains' stitch destroyed the buffers that no register reads any more while the timer held
+# their vertices, and in a trial the clock skew report then stopped on a stale vertex. The graph
+# is rebuilt from the edited netlist, and the constraints, which the timer keeps, stand.
+sta::network_changed
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set core_clock_nets [clock_domain_nets clk]
+report_port_registers $core_clock_nets "Port registers on the tree"
 
 # Tree figures before repair
 proc report_clock_tree {label} {
@@ -132,12 +147,73 @@ proc report_clock_tree {label} {
 }
 report_clock_tree "before repair"
 
+# Hold buffers by the pin that they delay
+# A buffer counts for the first pin past its string of hold buffers: a scan input, another
+# register or gate input, an SRAM pin or an output port.
+proc report_hold_buffers {} {
+    set block [ord::get_db_block]
+    set kinds [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match hold* [$inst getName]]} {
+            continue
+        }
+        set queue [list [[$inst findITerm Y] getNet]]
+        set seen [dict create]
+        set kind none
+        while {[llength $queue] > 0 && $kind eq "none"} {
+            set net [lindex $queue 0]
+            set queue [lrange $queue 1 end]
+            if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+                continue
+            }
+            dict set seen [$net getName] 1
+            if {[llength [$net getBTerms]] > 0} {
+                set kind "output port"
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set load [$iterm getInst]
+                if {[string match hold* [$load getName]]} {
+                    lappend queue [[$load findITerm Y] getNet]
+                } elseif {[[$load getMaster] isBlock]} {
+                    set kind "SRAM pin"
+                } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+                    set kind "scan input"
+                } elseif {[[$load getMaster] isSequential]} {
+                    set kind "register data or enable"
+                } else {
+                    set kind "logic"
+                }
+            }
+        }
+        dict incr kinds $kind
+    }
+    dict for {kind count} $kinds {
+        puts [format "Hold buffers before %-24s %6d" $kind $count]
+    }
+}
+
+# Delay cells for hold
+# The platform bars every xp67 cell, and with them the HB delay cells. Given in HOLD_DELAY_CELLS,
+# those are freed for the tree's hold repair, which otherwise strings BUFx2 cells.
+if {$::env(HOLD_DELAY_CELLS) ne ""} {
+    unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+    puts "Hold repair may use [llength [get_lib_cells $::env(HOLD_DELAY_CELLS)]] delay cells"
+}
+
 # Repair at both corners
+# Run 10 read +0.033 ps at global routing and -55.6 ps on the routed wires, so setup is repaired
+# here and at global routing with 20 ps of margin.
+set ::env(SETUP_SLACK_MARGIN) 20
 repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_clock_tree "after repair"
+report_hold_buffers
+report_port_registers $core_clock_nets "Port registers after repair"
 report_wns
 report_tns
 report_worst_slack -min

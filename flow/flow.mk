@@ -23,11 +23,12 @@ FLOW_SOURCES = $(DESIGN_JSON) $(shell python3 -c "import json; print(' '.join(js
 FLOORPLAN_HOOKS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/plan.tcl flow/pins.tcl \
 	flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_HOOKS = flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl
-CTS_HOOKS = flow/config_post.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_restitch.tcl flow/clock_nets.tcl
+CTS_HOOKS = flow/config_post.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_restitch.tcl flow/clock_nets.tcl \
+	flow/port_registers.tcl
 GLOBAL_ROUTE_HOOKS = flow/config_post.mk flow/grt_pre.tcl flow/grt_post.tcl
 ROUTE_HOOKS = flow/config_post.mk
-ECO_HOOKS = flow/config_post.mk flow/clock_nets.tcl flow/eco_extract.tcl flow/eco_clock.tcl flow/eco_repair.tcl \
-	flow/eco_route.tcl flow/eco.tcl
+ECO_HOOKS = flow/config_post.mk flow/clock_nets.tcl flow/port_registers.tcl flow/eco_extract.tcl flow/eco_clock.tcl \
+	flow/eco_repair.tcl flow/eco_route.tcl flow/eco.tcl
 FINAL_HOOKS = flow/config_post.mk flow/final_pre.tcl
 
 .PHONY: synth floorplan global-place place cts global-route route eco final gds place-report clock-report \

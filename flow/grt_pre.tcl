@@ -13,3 +13,6 @@ set_global_routing_layer_adjustment M5-M7 0.2
 # (1.27 times) on the routed wires at SS. Repair aims at 240 ps so that the routed slew stays in.
 set ::env(SLEW_MARGIN) 25
 set ::env(CAP_MARGIN) 25
+
+# Setup margin of the repair at global routing, as at the tree
+set ::env(SETUP_SLACK_MARGIN) 20

@@ -136,6 +136,8 @@ foreach {label values} [list \
     set port_values [concat $port_values $values]
 }
 spread "clk port registers, all" $port_values
+source [file join [file dirname [info script]] port_registers.tcl]
+report_port_registers [dict get $domain_nets clk] "clk port registers with the scan chain ends, late arrival"
 set port_values [lsort -real $port_values]
 
 # Buffers

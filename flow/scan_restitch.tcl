@@ -1,6 +1,7 @@
 # Scan chains stitched again on the built tree
 
 source [file join [file dirname [info script]] clock_nets.tcl]
+source [file join [file dirname [info script]] port_registers.tcl]
 
 # Leaves ordered out along the lower half of a band and back along the upper half
 proc order_leaves {leaves} {
@@ -16,6 +17,56 @@ proc order_leaves {leaves} {
     return $ordered
 }
 
+# Chain ends near the mean arrival
+# The head and the tail are port registers, held to the mean register arrival at sign-off, and their
+# port paths need hold. The head is the register nearest its pin among those clocked up to 20 ps
+# before the mean, and the tail the nearest among those up to 20 ps after it, since an early head
+# and a late tail both add hold slack at the port. The tail is never a synchronizer stage.
+proc pin_center {bterm} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc chain_end {registers arrivals low high pin skip_sync} {
+    lassign $pin pin_x pin_y
+    set target [expr {($low + $high) / 2.0}]
+    set best -1
+    set best_key {}
+    for {set index 0} {$index < [llength $registers]} {incr index} {
+        set inst [lindex $registers $index]
+        if {$skip_sync && [string match *sync* [$inst getName]]} {
+            continue
+        }
+        set arrival [dict get $arrivals [$inst getName]]
+        lassign [$inst getLocation] x y
+        set inside [expr {$arrival >= $low && $arrival <= $high}]
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        set key [list [expr {!$inside}] [expr {$inside ? $distance : abs($arrival - $target)}]]
+        if {$best < 0 || [lindex $key 0] < [lindex $best_key 0] || \
+                ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
+            set best $index
+            set best_key $key
+        }
+    }
+    if {$best < 0} {
+        error "scan chains again: no register for a chain end"
+    }
+    return $best
+}
+
+proc chain_with_ends {registers arrivals mean scan_in scan_out} {
+    set head [chain_end $registers $arrivals [expr {$mean - 20.0}] $mean [pin_center $scan_in] 0]
+    set first [lindex $registers $head]
+    set registers [lreplace $registers $head $head]
+    set tail [chain_end $registers $arrivals $mean [expr {$mean + 20.0}] [pin_center $scan_out] 1]
+    set last [lindex $registers $tail]
+    set registers [lreplace $registers $tail $tail]
+    puts [format "Scan chains again: head %s at %+.1f ps, tail %s at %+.1f ps of the mean" [$first getName] \
+        [expr {[dict get $arrivals [$first getName]] - $mean}] [$last getName] \
+        [expr {[dict get $arrivals [$last getName]] - $mean}]]
+    return [concat [list $first] $registers [list $last]]
+}
+
 # Buffer of a scan port, placed at its pin
 proc scan_port_buffer {bterm name} {
     set block [ord::get_db_block]
@@ -28,9 +79,27 @@ proc scan_port_buffer {bterm name} {
 }
 
 # Driver of every input pin that is no scan input, by pin name
+# Drivers are taken once for each net, since a search of the net at each of its loads costs the square of
+# the fanout.
 proc functional_drivers {} {
+    set block [ord::get_db_block]
+    set net_drivers [dict create]
+    foreach net [$block getNets] {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [[$iterm getInst] getName]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                set driver [$bterm getName]
+            }
+        }
+        dict set net_drivers [$net getName] $driver
+    }
     set drivers [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
+    foreach inst [$block getInsts] {
         foreach iterm [$inst getITerms] {
             if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} {
                 continue
@@ -39,18 +108,7 @@ proc functional_drivers {} {
             if {$net eq "NULL"} {
                 continue
             }
-            set driver ""
-            foreach other [$net getITerms] {
-                if {[$other isOutputSignal]} {
-                    set driver [[$other getInst] getName]
-                }
-            }
-            foreach bterm [$net getBTerms] {
-                if {[$bterm getIoType] eq "INPUT"} {
-                    set driver [$bterm getName]
-                }
-            }
-            dict set drivers "[$inst getName]/[[$iterm getMTerm] getName]" $driver
+            dict set drivers "[$inst getName]/[[$iterm getMTerm] getName]" [dict get $net_drivers [$net getName]]
         }
     }
     return $drivers
@@ -62,6 +120,10 @@ proc restitch_scan_chains {} {
     set mgmt_nets [clock_domain_nets mgmt_clk]
 
     set drivers_before [functional_drivers]
+    set core_arrivals [register_arrivals $core_nets]
+    set mgmt_arrivals [register_arrivals $mgmt_nets]
+    set arrivals [dict merge $core_arrivals $mgmt_arrivals]
+    set means [dict create clk [mean_of [dict values $core_arrivals]] mgmt_clk [mean_of [dict values $mgmt_arrivals]]]
 
     # Scan registers by leaf
     # Placement stitched the chains before the tree existed, so neighbors on a chain mostly hung on
@@ -152,16 +214,11 @@ proc restitch_scan_chains {} {
                 lappend registers [lindex $item 1]
             }
         }
-        set tail [expr {[llength $registers] - 1}]
-        while {$tail > 0 && [string match *sync* [[lindex $registers $tail] getName]]} {
-            incr tail -1
-        }
-        set last [lindex $registers $tail]
-        set registers [lreplace $registers $tail $tail]
-        lappend registers $last
+        set scan_in [$block findBTerm "scan_in\[$index\]"]
+        set scan_out [$block findBTerm "scan_out\[$index\]"]
+        set registers [chain_with_ends $registers $arrivals [dict get $means $domain] $scan_in $scan_out]
 
         # Each scan port gets a buffer of its own at its pin
-        set scan_in [$block findBTerm "scan_in\[$index\]"]
         set buffer [scan_port_buffer $scan_in "scan_in_buffer_$index"]
         [$buffer findITerm A] connect [$scan_in getNet]
         set net [odb::dbNet_create $block "scan_in_buffered_$index"]
@@ -177,7 +234,6 @@ proc restitch_scan_chains {} {
         }
         # The old chain end's net keeps its functional loads but gives up the port's name, which
         # the netlist would otherwise give two drivers
-        set scan_out [$block findBTerm "scan_out\[$index\]"]
         set old_net [$scan_out getNet]
         $scan_out disconnect
         $old_net rename "scan_out_old_$index"

@@ -44,3 +44,17 @@ mostly of 1 to 3 survivors, so rows hold two to four windows with different deci
 that the old run let through (other runs caught them as well) and leaves 21 and 26 alive, which fits the analysis.
 The survivors stay listed here. Tightening the interface so that ``rx_credit`` is low from the first edge after
 ``rst_n`` falls, which the per-unit reset synchronizers now give, would let the bench catch 108, and is not done yet.
+
+Draw of commit e6ff558
+----------------------
+
+The leaf readers' select copies (commit e6ff558) changed the RTL and so the draw. ``signoff run --only mutants``
+on that commit passed, 27 of 30 and 18 of 20, and its five survivors sit on the lines above: 6 (as 7), 22 (as
+21), 28 (as 26), 96 (as 97) and 109. Each was applied by hand to a copy of the RTL and run through the 11 bench
+runs: all pass. For 6, 22, 28 and 109 the register reads and egress beats matched the correct design line for line
+(27,635 lines compared), and counters in copies of the RTL showed that the changed term is never true in any run.
+For 96 a directed trial that held egress low with the tree idle and tiny windows reached the case in 28 cycles, and
+from then on the beats left one cycle late with the same contents. The interface gives no cycle-exact egress
+timing to hold that against, so 96 stays a survivor, and a change that loses the skid register's timing would not
+be caught by the block's bench. The two-row flush of the window writer (109) and the two redundant window-end terms
+(22, 28) are logic that never acts in this block; the RTL is frozen and keeps them.
