@@ -160,3 +160,5 @@ place-report:
 
 flow-clean:
 	rm -rf $(FLOW_WORK)
+
+include flow/views.mk
