@@ -18,6 +18,8 @@ the clock tree exists. Area is standard-cell area without the macros.
      - DRC
      - Cells
      - Area (um2)
+     - Hold buffers
+     - Stage times, peak memory
    * - 1
      - before cc9b1ba
      - synthesis
@@ -28,6 +30,8 @@ the clock tree exists. Area is standard-cell area without the macros.
      - n/a
      - 105,366
      - 15,140
+     - n/a
+     - not recorded
    * - 2
      - before cc9b1ba
      - placement, after timing repair
@@ -38,6 +42,8 @@ the clock tree exists. Area is standard-cell area without the macros.
      - not run
      - 105,309
      - 19,211
+     - not run
+     - not recorded
    * - 3
      - f44f225
      - placement, after timing repair
@@ -48,6 +54,8 @@ the clock tree exists. Area is standard-cell area without the macros.
      - not run
      - 108,047
      - 19,580
+     - not run
+     - not recorded
    * - 4
      - f44f225 placement, 285fd17 tree
      - clock tree and global routing; hold repair at global routing stopped by hand
@@ -58,6 +66,8 @@ the clock tree exists. Area is standard-cell area without the macros.
      - not run
      - about 134,000
      - not read
+     - not read
+     - not recorded
    * - 5
      - f44f225 placement, b634c79 tree and routing
      - tree, global routing, detailed routing stopped after its first pass (60,451 violations), GDS without signal
@@ -69,6 +79,8 @@ the clock tree exists. Area is standard-cell area without the macros.
      - not routed
      - 122,964
      - 21,991
+     - not read
+     - not recorded
    * - 6
      - b2c74c1 RTL, flow of 17d222e with the route stage and layer adjustments of 0ffc10b
      - placement, tree, global routing; stopped in the hold repair of global routing when the machine stopped
@@ -79,6 +91,8 @@ the clock tree exists. Area is standard-cell area without the macros.
      - not routed
      - 123,838 at the tree
      - 22,068 at the tree
+     - not read
+     - not recorded
    * - 7
      - 0ffc10b (frozen outline, power grid of ce63d0f)
      - placement and tree; stopped in the hold repair of global routing when the machine stopped
@@ -89,6 +103,8 @@ the clock tree exists. Area is standard-cell area without the macros.
      - not routed
      - 108,345 placed
      - 19,597 placed
+     - not read
+     - not recorded
 
    * - 8
      - 8d2cee0 (flow of 0ffc10b through global routing; route stage and ECO of 8d2cee0)
@@ -100,6 +116,8 @@ the clock tree exists. Area is standard-cell area without the macros.
      - 8 M4 markers in the router's check; sign-off S8 DRC fails (V1.M2.EN.2 and others)
      - 128,341 at global routing
      - 22,444 at global routing
+     - 10,287 at the tree
+     - not recorded
    * - 9
      - run 8's placement, the tree with scan chains in clock arrival classes (e619f36, reverted in edea1e9)
      - tree; global routing stopped on congestion after the repair of slew (GRT-0116)
@@ -110,6 +128,8 @@ the clock tree exists. Area is standard-cell area without the macros.
      - not routed
      - n/a
      - n/a
+     - 10,580 at the tree
+     - not recorded
    * - 10
      - b2c74c1 (flow of 2c06373: grid with rail-end straps, BUFx8 and BUFx12f tree, SRAM stack gap, slew margin at global routing; ECO of df5214d)
      - GDS: detailed routing to the end, flavor ECO, fill; sign-off S10
@@ -120,6 +140,8 @@ the clock tree exists. Area is standard-cell area without the macros.
      - 0 after the router's pass 7; sign-off S10 DRC and routing pass
      - 108,409 placed; 125,674 at global routing and final
      - 19,625 placed; 21,669 final (sign-off S10)
+     - 10,216 at the tree, 11,529 at global routing
+     - placement 1 h 46 min, tree 35 min, global routing 85 min, detailed routing 2 h 53 min (47.8 GB, in swap), sign-off 58 min
 
 Runs 6 and 7 left no database: the machine that ran them was replaced. Their figures are the flow logs' lines as read
 during the runs. Run 6 showed the layer adjustments of global routing at work (M2 42.07%, M3 41.05%, M4 43.71%, M5

@@ -1,0 +1,131 @@
+Run 11: drain select copies, chain ends by clock arrival, port hold margin and delay cells for hold
+=================================================================================================
+
+Run 11 is the whole flow from a clean build folder (the machine had been replaced, so no earlier database was left)
+with the changes that sign-off S10 of run 10 called for. Its figures are the flow logs' own lines, ``make
+place-report`` and ``make clock-report``. Stages ran on ten threads, the tree and global routing of the delay cell
+variant on five beside them.
+
+Causes and changes
+------------------
+
+Setup at SS. S10's 12 failing endpoints all ran from ``u_leaf_reader_p2.drain_position[0]`` through eleven BUFx16f
+and BUFx24 to ``leaf_entry`` bits. Each leaf reader now keeps one copy of the drain position and slot select for
+each group of eight entry bits (design review F5), and synthesis keeps them apart: 109,377 cells against 108,532.
+Setup is also repaired with 20 ps of margin at the tree and at global routing, since run 10 read +0.033 ps at global
+routing and -55.6 ps on the routed wires. That margin is a first figure from run 10's worst path, not yet a
+correlation of global routing against extraction.
+
+Hold on scan inputs and port skew. S10's misses were chain heads (``scan_in[5]``, ``scan_in[10]``) and port
+registers up to 51.1 ps from the mean arrival, several of them chain ends, which the flow's own clock report did
+not count among the port registers. The tree now takes each chain's head among the registers clocked up to 20 ps
+before the mean arrival and its tail among those up to 20 ps after it, each the nearest to its pin, and the flow's
+reports count the chain ends (601 port registers, as sign-off counts them). The flow's own constraint mode repairs
+every data port's path against minimum delays 25 ps under the interface's, since routing moved those paths by up to
+about 40 ps in run 10. Sign-off's modes keep the interface's delays.
+
+Hold buffers. The tree's report now counts hold buffers by the pin that they delay. The platform bars every xp67
+cell, the HB delay cells among them, so hold repair strings BUFx2 cells. ``HOLD_DELAY_CELLS`` frees the HB cells for
+the tree's repair, and the tree was run both ways on the same placement.
+
+Synthesis and placement
+-----------------------
+
+Synthesis took 2 minutes and the floorplan 1. Placement took 1 hour 39 minutes (run 10: 1 hour 46), nearly all in
+the step that buffers and repairs: repair of slew and capacitance 36 minutes (8,284 buffers in 2,251 nets, 2,250
+slew violations) and setup repair of all 3,751 failing endpoints 57 minutes. Stage times and peak memory from the
+logs (``genElapsedTime.py``):
+
+.. code-block:: text
+
+    1_2_yosys                        129 s     689 MB
+    2_1 to 2_4 floorplan              67 s    1357 MB
+    3_3_place_gp                     257 s    1995 MB
+    3_4_place_resized               5680 s    1603 MB
+    3_5_place_dp                      87 s    1611 MB
+    4_1_cts                         1713 s    3750 MB
+
+The placement report (slow corner, ``func``, ideal clocks):
+
+.. code-block:: text
+
+    cells 109298, cell area 19771 um2, macros 28010 um2, taps 233 um2
+    utilization 54.7% of the 87833 um2 core
+    SLVT 9049 of 109298 cells, 8.3%
+    worst slack max -16.12
+    tns max -127.57
+    u_leaf_reader_p4 -> u_leaf_reader_p4                    6     -16.1
+    u_merge_tree -> u_merge_tree                            8     -12.0
+    u_formatter -> u_formatter                              2     -11.1
+    u_rx_ingress -> u_rx_ingress                            9      -1.9
+
+No ``leaf_entry`` path is among the failing ones. The worst runs from ``ring_row[0]`` of a leaf reader through its
+credit arithmetic to ``free_rows[7]``, and the tree nodes' worst from a level 1 FIFO's count through a select
+buffered by five BUFx12f to a level 2 head.
+
+In the placement picture the north band is empty at both ends and the west end is nearly empty, while the center
+and the band around the inner leaf columns are full. On global placement, registers of leaf reader p3 sat beside
+window SRAM 0, in the formatter channel, not beside their own stack.
+
+Clock tree
+----------
+
+The tree took 28.5 minutes (run 10: 35), 24 of them in the repair. Scan chain ends came out between -19.6 and +19.8
+ps of the mean arrival. Repair met setup with its 20 ps margin, and hold ended at -26.23 ps (run 10: -33.85) after
+2,286 insertions. The hold buffers, by the pin that they delay:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold buffers before
+     - BUFx2 only
+     - HB delay cells freed
+   * - combinational logic
+     - 4,398
+     - 2,218
+   * - register data or enable
+     - 902
+     - 302
+   * - scan input
+     - 3,145
+     - 2,241
+   * - SRAM pin
+     - 1,623
+     - 501
+   * - all
+     - 10,068
+     - 5,262
+   * - worst hold after repair
+     - -26.23 ps
+     - -22.48 ps
+
+Freeing the HB cells halves the hold buffers, with setup repair the same on both. The scan inputs still take 2,241
+of them. Clock figures at the slow corner in ``func`` (``make clock-report``, BUFx2 variant):
+
+.. code-block:: text
+
+    clk clock_gate                        172 sinks  min   441.9  mean   508.4  max   581.9  spread  140.0 ps
+    clk gated_register                  19528 sinks  min   569.2  mean   611.5  max   653.3  spread   84.1 ps
+    clk register                         9503 sinks  min   602.1  mean   630.1  max   691.9  spread   89.8 ps
+    clk sram                               18 sinks  min   565.1  mean   602.0  max   645.4  spread   80.3 ps
+    clk egress output registers           291 sinks  min   579.3  mean   586.9  max   613.6  spread   34.3 ps
+    clk port registers, all               577 sinks  min   579.3  mean   603.2  max   623.4  spread   44.1 ps
+    Mean register arrival for the port budgets: clk 617.6 ps, mgmt_clk 119.0 ps
+    Port registers against that mean: -38.3 to +5.8 ps
+
+Latency is 526 to 739 ps (run 10: 565 to 768 ps). The egress output registers, behind the clock gate of the pin
+registers, arrive earliest, up to 38.3 ps before the mean midway between early and late (41.9 ps in late arrival).
+That is inside 47.06 ps here with about 9 ps to spare, and the routed figure is still to come. A later arrival for
+that branch is the next step if routing takes it over.
+
+Trials of the tree's hooks
+--------------------------
+
+The tree's hooks were tried first on run 11's global placement with the repair left out. Three things came out of
+the trials. The drivers check of the chains' stitch searched each net at each of its loads and took about 20 minutes;
+drivers are now taken once per net (26 seconds for the whole stitch). Moving port registers to other nets of their
+branch moved 38 of 55 registers beyond 20 ps and left the range as it was (-25.4 to -25.1 ps), since the nets of a
+branch arrive together, so the tree does not move them. After the stitch and detailed placement, the clock skew
+report stopped twice on a stale clock pin (signal 11 in ``ClkSkews::reportClkSkew``), with and without the moves, so
+the tree reports skew only before its repair. Rebuilding the timing graph with ``sta::network_changed`` dropped the
+clocks (STA-0351, after which repair found nothing to do), and was taken out again.
