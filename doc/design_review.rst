@@ -150,4 +150,7 @@ already closed in the RTL, and the plan now states the rule.
      - Each leaf reader keeps one copy of the drain position and slot select for each group of eight entry bits,
        held apart in synthesis by a keep attribute, and the end marker and the entry bits of a group read that
        group's copy
-     - Run 11's timing after placement and routing. The bench, coverage and latency bench pass with the change
+     - Run 11's placement has no ``leaf_entry`` path among its failing ones. At its global routing, synthesis had
+       merged the original drain registers into the first group's copies, which then drove the whole fanout and
+       missed setup by 20.6 ps, so the original registers' process got a keep attribute too (flow synthesis keeps
+       all four). The bench, coverage and latency bench pass with both changes

@@ -151,7 +151,9 @@ module leaf_reader (
     end
 
     // Slot state
-    always_ff @(posedge clk) begin
+    // The drain position and slot have the same next state as the group copies below, so keep holds synthesis
+    // from merging them into one copy, which would then drive the whole fanout again.
+    (* keep *) always_ff @(posedge clk) begin
         if (!rst_n) begin
             slot_valid <= '0;
             slot_loading <= '0;
