@@ -76,3 +76,8 @@ pictures: final-report
 	convert $(FLOW_WORK)/final.png -resize 1000x -colors 64 -set comment "Written by make pictures" \
 		doc/images/layout.png
 include eco/eco.mk
+
+# Timing and cells on the global routing's parasitics
+.PHONY: grt-report
+grt-report: global-route
+	$(ORFS) NUM_CORES=2 run RUN_SCRIPT=flow/report_grt.tcl RUN_LOG_NAME_STEM=5_1_report

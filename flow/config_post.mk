@@ -37,5 +37,7 @@ export SCAN_RESTITCH = 1
 # margin than placement needed. The first pass met 10 ps at the tree and then had 6,996 hold
 # endpoints at global routing, and 25 ps put 29,412 endpoints under the margin at the tree.
 export HOLD_SLACK_MARGIN = 15
-# Delay cells that the tree's hold repair may use, none by default (flow/cts_post.tcl)
-export HOLD_DELAY_CELLS ?=
+# Delay cells for the tree's hold repair (flow/cts_post.tcl)
+# On run 11's placement the tree's repair left 10,068 BUFx2 hold buffers with BUFx2 alone and 5,262 hold
+# cells with the HB delay cells freed, and worst hold -26.2 and -22.5 ps, with the same setup repair.
+export HOLD_DELAY_CELLS ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
