@@ -465,7 +465,13 @@ Timing closure
 ~~~~~~~~~~~~~~
 
 Setup is repaired after placement, setup and hold at the slow and fast corners once the tree is built, and again
-on the global routing's parasitics, with a hold margin of 15 ps from the tree on. The last misses on the routed
+on the global routing's parasitics, with a hold margin of 15 ps and a setup margin of 20 ps from the tree on. In the
+flow's own constraint mode every data port's minimum input and output delay lies 25 ps under the interface's, so
+port paths get 25 ps more hold margin than the rest, since routing moved their hold by up to about 40 ps (run 10).
+Each scan chain's head is a register clocked up to 20 ps before the mean register arrival and its tail one clocked
+up to 20 ps after it, since both are port registers. The tree's hold repair may use the HB delay cells, which the
+platform otherwise bars with every xp67 cell: on run 11's placement they halved the hold cells (5,262 against 10,068
+BUFx2). The last misses on the routed
 database are mended by an ECO stage (``make eco``, ``flow/eco.tcl``) that only swaps cells between the R, L and SL
 flavors, which share footprint and pins, so that no wire moves: one flavor slower for hold where the path's cell has
 60 ps of setup slack to spare, one flavor faster for setup where it has 20 ps of hold slack, SL held under 25% of the

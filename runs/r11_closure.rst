@@ -1,5 +1,5 @@
 Run 11: drain select copies, chain ends by clock arrival, port hold margin and delay cells for hold
-=================================================================================================
+===================================================================================================
 
 Run 11 is the whole flow from a clean build folder (the machine had been replaced, so no earlier database was left)
 with the changes that sign-off S10 of run 10 called for. Its figures are the flow logs' own lines, ``make
@@ -129,3 +129,44 @@ branch arrive together, so the tree does not move them. After the stitch and det
 report stopped twice on a stale clock pin (signal 11 in ``ClkSkews::reportClkSkew``), with and without the moves, so
 the tree reports skew only before its repair. Rebuilding the timing graph with ``sta::network_changed`` dropped the
 clocks (STA-0351, after which repair found nothing to do), and was taken out again.
+
+The delay cell variant was taken on to global routing and detailed routing, and the HB cells are the default from
+here on (``HOLD_DELAY_CELLS`` in the tree's settings). Its stamps were renamed to the hashes of those settings, since
+the variant had run with exactly them given on make's command line.
+
+Global routing
+--------------
+
+Both variants went through global routing side by side, the BUFx2 variant on ten threads and the HB variant on five.
+The first global route left no overflow in either (27.51% and 27.30% of the resource used, 1,690,689 and 1,675,385
+um of wire; run 10: 26.60% after its repairs). Pin access took 10.6 minutes, the route 4.5, the repair of slew and
+capacitance 18 (1,180 buffers in 623 nets, aiming 25% under the limits) and the setup and hold repair 37 (707 hold
+insertions). The HB variant's stage took 72.7 minutes at a peak of 6.0 GB. The BUFx2 variant was stopped in its
+hold repair, where its worst hold had stayed at -23.45 ps for 600 iterations on ``head_a[27]`` of a level 2 node
+(SI), while the HB variant met the margin. After the repairs, the congestion report lists two gcells at the west
+edge of a level 1 FIFO (x 204 um, y 101 um) one track over.
+
+``make grt-report`` on the HB variant's database (global routing parasitics, both corners, ``flow`` mode):
+
+.. code-block:: text
+
+    Global routing: 121586 cells without taps and SRAMs, 5958 of them hold cells
+    Global routing: setup worst slack -20.56 ps over 8 endpoints
+    Global routing: hold worst slack 14.35 ps over 0 endpoints
+    tns max -53.19
+
+Setup does not meet at global routing, unlike run 10 (+0.033 ps). The worst paths run from
+``u_leaf_reader_p5.g_drain[0].slot_copy`` through the leaf reader's take and last-item logic (a QN fanout of 10 and
+two BUFx6f, then an AOI21 with 220 ps of slew) to a register's D (-20.6 ps) and to that copy's own D (-8.4 ps), and a
+gating check of the window reader's row gate (-8.8 ps). The synthesized netlist shows why: ``drain_position`` and
+``drain_slot`` are gone, merged into group 0's copies, whose next state is the same. Group 0's copy therefore drives
+the whole fanout that the original registers had, and the take logic besides. The copies were kept apart from each
+other by their keep attribute, but the original registers had none. With a keep attribute on the slot state's
+process too, flow synthesis keeps all four registers in each leaf reader (702 registers in ``u_leaf_reader_p5``
+against 698). That change is in the RTL for the next run; run 11 carries on with the merged netlist.
+
+Detailed routing
+----------------
+
+``make route`` on twelve threads started at 02:41 on the HB variant. At 20% of pass 0 it held 8,409 violations at
+34.2 GB.

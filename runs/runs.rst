@@ -142,6 +142,18 @@ the clock tree exists. Area is standard-cell area without the macros.
      - 19,625 placed; 21,669 final (sign-off S10)
      - 10,216 at the tree, 11,529 at global routing
      - placement 1 h 46 min, tree 35 min, global routing 85 min, detailed routing 2 h 53 min (47.8 GB, in swap), sign-off 58 min
+   * - 11
+     - e6ff558 (leaf reader select copies), flow of af0faf6 (chain ends by clock arrival, port hold margin 25 ps, setup margin 20 ps, HB delay cells at the tree)
+     - global routing; detailed routing started (HB variant); a BUFx2 variant on the same placement stopped in its hold repair at global routing
+     - -16.12 placed; 0 at the tree (20 ps margin); -20.56 at global routing (8 endpoints)
+     - -127.57 placed; -53.19 at global routing
+     - -22.48 at the tree (HB variant; BUFx2 variant -26.23); +14.35 at global routing
+     - 0 at the first route, 27.30% of the resource used; two gcells one track over after the repairs
+     - detailed routing running
+     - 109,298 placed; 121,586 at global routing
+     - 19,771 placed
+     - 5,262 at the tree (BUFx2 variant 10,068); 5,958 at global routing
+     - synthesis 2 min, floorplan 1 min, placement 1 h 39 min (2.0 GB), tree 28.5 min (3.8 GB), global routing 72.7 min (6.0 GB, five threads); detailed routing at 34.3 GB in its first pass
 
 Runs 6 and 7 left no database: the machine that ran them was replaced. Their figures are the flow logs' lines as read
 during the runs. Run 6 showed the layer adjustments of global routing at work (M2 42.07%, M3 41.05%, M4 43.71%, M5
@@ -222,4 +234,4 @@ Bench and sign-off runs on the RTL:
 
 Records: ``r01_first_synthesis.rst`` (run 1), ``r02_first_placement.rst`` (runs 2 and 3), ``r04_first_tree.rst``
 (run 4), ``r08_first_detailed_route.rst`` (runs 8 and 9, sign-off runs S8 and S9), ``r05_tree_to_gds.rst`` (run 5 and sign-off runs S5a and S5b), ``o01_own_checks.rst`` (own checks on bad inputs),
-``r10_grid_and_tree.rst`` (run 10 and sign-off run S10, whose figures are in ``signoff.csv``), ``b02_workload_throughput.rst`` (runs B1 and B2), ``b03_mutants.rst`` (run B3).
+``r10_grid_and_tree.rst`` (run 10 and sign-off run S10, whose figures are in ``signoff.csv``), ``r11_closure.rst`` (run 11), ``b02_workload_throughput.rst`` (runs B1 and B2), ``b03_mutants.rst`` (run B3).

@@ -17,46 +17,53 @@ band are the fullest):
 
 ## Status
 
-Release 1.0 is not signed off. The RTL is frozen (commit b2c74c1) with the outline
-(593.622 x 149.310 um, `die_area_um2` 88,633.7) and the pin order (`doc/pin_order.rst`). The flow runs to GDS
-(`make gds`) with a clock trunk, scan chains stitched again on the tree, repair at both corners, global routing
-with held-back lower layers, and a timing ECO on the routed database that swaps cells between Vt flavors, so that no
-wire moves (`make eco`, the specification's Timing closure). The ECO stage also holds an optional physical repair
-(`make eco ECO_PHYSICAL=1`: clock moves for port skew and clock slew, buffers for slew and hold, and a reroute of
-the changed nets), which has not yet run to the end on any run.
+Release 1.0 is not signed off: no whole sign-off has ended `SIGNOFF PASS`. The RTL was frozen at commit b2c74c1 with
+the outline (593.622 x 149.310 um, `die_area_um2` 88,633.7, held by the locked limits) and the pin order
+(`doc/pin_order.rst`). Two later RTL changes, each with its reason in the design review (F5), give each leaf reader
+one copy of its drain selects for each group of eight entry bits and keep the original registers apart from the
+copies. The flow runs to GDS (`make gds`), with a timing ECO on the routed database that swaps cells between Vt
+flavors (`make eco`) and an optional physical repair (`make eco ECO_PHYSICAL=1`) that has not yet run to the end.
 
-Run 10 (flow of commit 2c06373 on the frozen RTL and outline, the ECO of commit df5214d) is the last run, routed to
-the end: a power grid with M7 straps at 11.34 um and a strap pair at each rail end in the leaf channels, a clock
-tree of BUFx8 leaves under BUFx12f, the two SRAMs of each stack 0.96 um apart, and repair at global routing that aims
-25% under the slew limit. Detailed routing took 2 hours 53 minutes on twelve threads and ended with 0 violations.
-The whole sign-off run S10 (`signoff run signoff/sardonyx_are.toml -j 12 --record`, both modes, every corner,
-checkout at commit df5214d, 58 minutes) ended `SIGNOFF FAIL` with 23 checks passed: DRC, routing, LVS, IR drop
-(1.05% on VDD and 1.23% on VSS against 3%), data and clock pin slews, power (174.5 mW), equivalence, gate-level
-simulation and the rest pass. Four checks failed only on pending rows that nothing failed under any more (routing,
-IR, slews), since removed. What stays open (figures in `signoff/pending`):
+The last whole sign-off is S10 on run 10 (`signoff run signoff/sardonyx_are.toml -j 12 --record`, both modes, every
+corner, checkout at commit df5214d): `SIGNOFF FAIL` with 23 checks passed. DRC, routing, LVS, IR drop (1.05% on VDD
+and 1.23% on VSS against 3%), data and clock pin slews, power (174.5 mW), equivalence, gate-level simulation and
+mutants pass there. What it left open stands in `signoff/pending`:
 
-- slack: setup at SS in `func`, -8.3 ps on 12 endpoints, all from `u_leaf_reader_p2.drain_position[0]` through its
-  fanout tree of eleven large buffers to `leaf_entry` bits; the flavor ECO found nothing left to swap. TT, FF and
-  `shift` meet setup.
-- slack: hold on scan input paths in both modes, -26.9 ps at SS and -14.7 ps at TT (`scan_in[5]`), -12.7 ps at FF
-  (`scan_in[10]`); they met the 15 ps margin at global routing.
-- clocks: 5 of 601 port registers lie up to 51.1 ps from the mean register arrival at SS (47.06 ps allowed).
-- the cell count: 125,674 against the requirement's about 50,000.
+- setup at SS in `func`, -8.3 ps on 12 endpoints, all from `u_leaf_reader_p2.drain_position[0]` through a fanout
+  tree of eleven large buffers to `leaf_entry` bits;
+- hold on scan input paths in both modes, -26.9 ps at SS, -14.7 ps at TT and -12.7 ps at FF;
+- port skew at SS, 5 of 601 port registers up to 51.1 ps from the mean register arrival (47.06 ps allowed).
 
-Against run 8's sign-off S9, run 10 took away the 8 M4 markers at the SRAM joints, the IR drop (8.35% and 7.09%), the
-236 slew violations at SS and the 2 slow clock pins, and brought the port skew from 7 registers at 61.8 ps to 5 at
-51.1 ps; setup, met in S9, now misses by 8.3 ps. Records: `runs/r10_grid_and_tree.rst` (run 10 and S10) and
-`runs/r08_first_detailed_route.rst` (runs 8 and 9, S8 and S9).
+Run 11 (this machine's first, from a clean build folder, RTL of commit e6ff558 and the flow of commit af0faf6 with
+the HB delay cells of the tree's hold repair) answers those with the leaf reader's select copies, scan chain ends
+chosen by clock arrival, 25 ps of extra hold margin on port paths in the flow's own constraints, 20 ps of setup margin
+at the tree and global routing, and HB delay cells for hold. Its figures so far (`runs/r11_closure.rst`):
 
-Own checks on run 10's final database (`scripts/own_checks.sh`): scan shift through all 16 chains, four-state reset,
-SLVT 6.92% of 125,674 cells, floorplan and the latency bench all pass.
+- placement: -16.12 ps (TNS -127.57 ps), 109,298 cells, no `leaf_entry` path among the failing ones;
+- tree: hold buffers 5,262 with the HB cells against 10,068 with BUFx2 alone on the same placement (run 10:
+  10,216), 601 port registers from -41.9 to +19.6 ps of the mean late arrival, scan chain ends within 20 ps of it;
+- global routing: no overflow at the first route, setup -20.56 ps on 8 endpoints (TNS -53.19 ps), hold +14.35 ps,
+  121,586 cells. The setup misses come from synthesis merging the original drain registers into the first group's
+  copies, which then drove the whole fanout again; the RTL now keeps them apart, for the next run.
 
-Known weaknesses: placement takes 1 hour 45 minutes, global routing's repair about 90 minutes and detailed routing
-about 3 hours on twelve threads at a peak of 48 GB; the cell count is about two and a half times the requirement's
-50,000 (the specification, Size). Sign-off counts each SRAM's Liberty power and the 3 mW of the locked limits, about
-6 mW each, against the requirement's 3 mW. The throughput figures meet the locked goals of 3.8 and 3.95 against the
-requirement's root width of 4: random lists cannot keep the four L1 nodes, which together supply exactly the root
-width, from losing a cycle whenever one waits on a full FIFO, and the peak run shows that nothing else costs a cycle.
+Run 11's detailed routing was started and had not finished when these figures were written. Neither its ECO nor a
+sign-off has run, so S10 stays the source of every sign-off figure below.
+
+The late change (the specification, Late change) is specified, modelled and written as patches in `eco/` that
+`make eco-sources` applies to a copy: the saturating combine's bench passes on the patched RTL (16 of 16 items, 12
+runs, both throughput figures at 3.879 and 3.999) and mutants pass there. The ECO script on the closed database,
+its `[frozen]` sign-off and the hand-off views of a routed database have not run yet; `make views` and `make
+views-check` exist and were tried only on a placed database.
+
+Known weaknesses: placement takes 1 hour 39 minutes (slew repair 36, setup repair 57), the tree 29 minutes, global
+routing 73 and detailed routing about 3 hours at up to 48 GB, so `make signoff` is far from the 6 hours that it must
+fit in. The cell count is about two and a half times the requirement's estimate of 50,000 (the specification,
+Size): 109,377 synthesized, 109,298 placed and 121,586 at run 11's global routing, of which 5,958 hold cells, against
+the locked planned size of 100,000 for synthesized cells (at most 1.5 times). Sign-off counts each SRAM's Liberty
+power and the 3 mW of the locked limits, about 6 mW each, against the requirement's 3 mW. The throughput figures meet
+the locked goals of 3.8 and 3.95 against the requirement's root width of 4: random lists cannot keep the four L1
+nodes, which together supply exactly the root width, from losing a cycle whenever one waits on a full FIFO. Five
+mutants survive the bench; four are equivalent and one (96) only shifts egress by a cycle (`runs/b03_mutants.rst`).
 
 | Target | Bar | Measured | Source |
 |---|---|---|---|
@@ -67,10 +74,10 @@ width, from losing a cycle whenever one waits on a full FIFO, and the peak run s
 | Bench runs on RTL | all pass | 15 of 15 items (11 runs) | same run |
 | Line and branch coverage of the RTL | at least 90% | 100% (1,046 lines, 441 branches) | same run |
 | Mutants | 26 of 30 and 14 of 20 caught | PASS, 27 of 30 and 18 of 20, with five survivors (6, 21, 26, 96, 108 of this draw); run B3 traced six | sign-off S10; run B3 |
-| Cells | about 50,000 (requirement) | 108,532 synthesized; run 10: 108,409 placed, 125,674 routed | sign-off S10; run 10; open |
-| Setup at SS, placed, `func` | WNS no worse than -47 ps at placement | -22.64 ps (TNS -55.16 ps); run 10: -13.48 ps (TNS -155.17 ps) | run 8, commit 0ffc10b; run 10, commit 2c06373 |
-| Setup at SS, global routing, `func` | no violation at sign-off | +0.021 ps after repair, hold margin of 15 ps met; run 10: +0.033 ps, hold +15.0 ps | runs 8 and 10, flow's own timing |
-| Global routing overflow | none | 0, 26.88% of the resource used; run 10: 0, 26.60% | runs 8 and 10 |
+| Cells | about 50,000 (requirement's estimate); synthesized at most 1.5 times the planned 100,000 (locked) | 109,377 synthesized, 109,298 placed, 121,586 at global routing with 5,958 hold cells; run 10: 125,674 routed | run 11, flow logs and `make grt-report`; sign-off S10 |
+| Setup at SS, placed, `func` | WNS no worse than -47 ps at placement | -16.12 ps (TNS -127.57 ps); run 10: -13.48 ps | run 11, `make place-report`; run 10 |
+| Setup at SS, global routing, `func` | no violation at sign-off | -20.56 ps on 8 endpoints, hold +14.35 ps; run 10: +0.033 ps, hold +15.0 ps | run 11, `make grt-report`; run 10 |
+| Global routing overflow | none | 0 at the first route, 27.30% of the resource used, two gcells one track over after the repairs; run 10: 0, 26.60% | run 11; run 10 |
 | Setup at SS, TT and FF, routed, `func` and `shift` | no violation | -8.3 ps at SS in `func` (12 endpoints); met at TT and FF and in `shift`; open | sign-off S10 on run 10 |
 | Hold at SS, TT and FF, routed | no violation | scan input paths: -26.9 ps at SS, -14.7 at TT, -12.7 at FF; open | sign-off S10 on run 10 |
 | Detailed routing, DRC, LVS | no violation | routing, DRC and LVS pass | sign-off S10 on run 10 |
@@ -116,7 +123,9 @@ lock,design,bench,coverage,mutants`, the flow through global placement, `signoff
 and the floorplan check. Single stages are `make synth`, `make floorplan`, `make global-place`, `make place`,
 `make cts`, `make global-route`, `make route`, `make eco` (the flavor-swap timing ECO on the routed database, with
 `ECO_PHYSICAL=1` the physical repair first),
-`make final` and `make gds`. `make latency` and `make bench` run the
+`make final` and `make gds`. `make grt-report` gives timing and cells on global routing's parasitics, `make views`
+and `make views-check` write and read back the hand-off views, and `make eco-sources` and `make eco-bench` build
+and check the late change's patched copy. `make latency` and `make bench` run the
 benches, and `make check-placed` holds the legalized placement to the floorplan plan. A stage is redone when the
 content of its inputs changes.
 
