@@ -193,3 +193,55 @@ proc report_port_registers {domain_nets label} {
     puts [format "%s: %d port registers from %+.1f to %+.1f ps of the mean late arrival %.1f ps" $label \
         [llength $offsets] [lindex $offsets 0] [lindex $offsets end] $mean]
 }
+
+# Late branch for early port registers
+# A clock gate with at least count port registers behind it, which arrive on average more than limit
+# ps before the mean register arrival, gets a buffer on its output, ahead of the tree that the
+# builder grew under it. The gate keeps its place, and the buffer stands beside it. Returns the
+# gates given a buffer.
+proc delay_early_gates {domain_nets limit count master_name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "no master $master_name"
+    }
+    set arrivals [register_arrivals $domain_nets]
+    set mean [mean_of [dict values $arrivals]]
+    set offsets [dict create]
+    foreach name [dict keys [port_registers $domain_nets]] {
+        set root [clock_branch [[[[$block findInst $name] findITerm CLK] getNet] getName]]
+        dict lappend offsets $root [expr {[dict get $arrivals $name] - $mean}]
+    }
+    set delayed {}
+    dict for {root values} $offsets {
+        set net [$block findNet $root]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set gate NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                set gate [$iterm getInst]
+            }
+        }
+        set offset [mean_of $values]
+        if {$gate eq "NULL" || [llength $values] < $count || $offset >= -$limit} {
+            continue
+        }
+        set buffer [odb::dbInst_create $block $master "[$gate getName]_late"]
+        lassign [$gate getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set gate_net [odb::dbNet_create $block "[$gate getName]_late_in"]
+        $gate_net setSigType CLOCK
+        set output [$gate findITerm GCLK]
+        $output disconnect
+        $output connect $gate_net
+        [$buffer findITerm A] connect $gate_net
+        [$buffer findITerm Y] connect $net
+        lappend delayed [$gate getName]
+        puts [format "Port registers: %d behind %s arrive %.1f ps early on average, a %s follows the gate" \
+            [llength $values] [$gate getName] [expr {-$offset}] $master_name]
+    }
+    return $delayed
+}
