@@ -154,3 +154,21 @@ already closed in the RTL, and the plan now states the rule.
        merged the original drain registers into the first group's copies, which then drove the whole fanout and
        missed setup by 20.6 ps, so the original registers' process got a keep attribute too (flow synthesis keeps
        all four). The bench, coverage and latency bench pass with both changes
+   * - F6
+     - Found at sign-off S10 of run 10. Scan input paths missed hold by up to 26.9 ps at SS after meeting the flow's
+       15 ps margin at global routing, and 5 of 601 port registers lay up to 51.1 ps from the mean arrival (47.06
+       allowed), chain ends among them, which the flow's clock report did not count. The egress pin registers behind
+       their clock gate arrive earliest
+     - medium
+     - Each chain's head is taken among registers clocked up to 20 ps before the mean arrival and its tail among
+       those up to 20 ps after it, the flow repairs port paths against minimum delays 25 ps under the interface's,
+       and a buffer follows any clock gate whose port registers arrive more than 15 ps early
+     - Run 11's tree and global routing (chain ends within 20 ps, hold +14.35 ps at global routing); the gate
+       buffer in a trial on run 11's tree. Sign-off of a routed run is still to come
+   * - F7
+     - Found in run 10's and run 11's trees. About 10,000 BUFx2 hold cells, a twelfth of the block, before scan
+       inputs (3,145), logic (4,398), SRAM pins (1,623) and register inputs (902), since the platform bars the HB
+       delay cells with every xp67 cell
+     - low
+     - The tree's hold repair may use the HB delay cells
+     - Run 11: 5,262 hold cells against 10,068 on the same placement, and the hold margin met at global routing

@@ -168,5 +168,40 @@ against 698). That change is in the RTL for the next run; run 11 carries on with
 Detailed routing
 ----------------
 
-``make route`` on twelve threads started at 02:41 on the HB variant. At 20% of pass 0 it held 8,409 violations at
-34.2 GB.
+``make route`` on twelve threads started at 02:41 on the HB variant. Pin access took 4 minutes and pass 0 38.7
+minutes, ending with 45,766 violations at a peak of 45.6 GB (run 10: 44,618 in 45.7 minutes at 47.8 GB, on the
+same thread count). That is over the 40 GB that a step may take, so the thread count or the router's load must come
+down in the next run. Pass 0's violations by kind and layer:
+
+.. code-block:: text
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    509      0    515      0    168      0     68      0
+    EOL                  0   1419      0    162      0    349      0     83      0     42      0      8
+    Metal Spacing      531    695      0    721      0    926      0    703      0   1931      0     34
+    Recheck             36   9397      0   6349      0   2266      0    664      0    111      0      7
+    Short                0   1989     98    463     12    585     94    386     26    420      1     26
+    eolKeepOut           0  10737      0    734      0   1726      0    440      0    308      0     27
+
+The route was still in its later passes when this record was written; its end, the ECO and sign-off are still to
+come.
+
+For the next run
+----------------
+
+Besides the keep attribute on the drain registers, the tree now puts a BUFx4f after each clock gate whose port
+registers arrive more than 15 ps early on average (at least 8 of them). On run 11's tree database the egress pin
+gate's 285 registers were 34.1 ps early on average, and with the buffer all 601 port registers came to -24.9 to
++19.3 ps of the mean late arrival (from -41.9 to +19.6 ps), in a trial session that only inserted the buffer and
+legalized.
+
+The physical ECO's route (``flow/eco_route.tcl``) now takes the clock nets' nondefault rule off the wires it keeps
+for the route and puts it back afterwards, and lists any kept net that the router rerouted. On ORFS's gcd design,
+with five buffers, two resizes and a clock pin move, the router without this saw spacing violations at clock sinks on
+kept clock wires, whose rule tapering it does not read, and rerouted five untouched nets in a fourth pass (21.1 s).
+With the rule off it routed only the nets without wires, in two passes (11.2 s), and every untouched net came back
+identical. Each pass still visits the whole die, so the time on this block is still to be measured.
+
+What was not done: placement was not changed for congestion, so the center column and the north band are as full as
+in run 10 and the band's ends as empty (congestion picture of this run's global routing). No correlation of global
+routing against extraction has been made, since no routed database of this run existed yet.

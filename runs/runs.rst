@@ -149,11 +149,11 @@ the clock tree exists. Area is standard-cell area without the macros.
      - -127.57 placed; -53.19 at global routing
      - -22.48 at the tree (HB variant; BUFx2 variant -26.23); +14.35 at global routing
      - 0 at the first route, 27.30% of the resource used; two gcells one track over after the repairs
-     - detailed routing running
+     - 45,766 after the router's pass 0 (38.7 min, 45.6 GB peak); later passes running
      - 109,298 placed; 121,586 at global routing
      - 19,771 placed
      - 5,262 at the tree (BUFx2 variant 10,068); 5,958 at global routing
-     - synthesis 2 min, floorplan 1 min, placement 1 h 39 min (2.0 GB), tree 28.5 min (3.8 GB), global routing 72.7 min (6.0 GB, five threads); detailed routing at 34.3 GB in its first pass
+     - synthesis 2 min, floorplan 1 min, placement 1 h 39 min (2.0 GB), tree 28.5 min (3.8 GB), global routing 72.7 min (6.0 GB, five threads); pin access 4 min, detailed routing pass 0 38.7 min (45.6 GB)
 
 Runs 6 and 7 left no database: the machine that ran them was replaced. Their figures are the flow logs' lines as read
 during the runs. Run 6 showed the layer adjustments of global routing at work (M2 42.07%, M3 41.05%, M4 43.71%, M5

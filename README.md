@@ -46,8 +46,11 @@ at the tree and global routing, and HB delay cells for hold. Its figures so far 
   121,586 cells. The setup misses come from synthesis merging the original drain registers into the first group's
   copies, which then drove the whole fanout again; the RTL now keeps them apart, for the next run.
 
-Run 11's detailed routing was started and had not finished when these figures were written. Neither its ECO nor a
-sign-off has run, so S10 stays the source of every sign-off figure below.
+Run 11's detailed routing ended its first pass with 45,766 violations in 38.7 minutes at a peak of 45.6 GB (run
+10: 44,618 and 47.8 GB, both over the 40 GB that a step may take) and had not finished when these figures were
+written. Neither its ECO nor a sign-off has run, so S10 stays the source of every sign-off figure below. The next run
+also gets a buffer after the egress pin registers' clock gate, which brought the port registers from -41.9 to
+-24.9 ps of the mean in a trial on run 11's tree.
 
 The late change (the specification, Late change) is specified, modelled and written as patches in `eco/` that
 `make eco-sources` applies to a copy: the saturating combine's bench passes on the patched RTL (16 of 16 items, 12
