@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before the RTL was written by readers who had the requirements and the plan and no part in
 either. Each finding below is a case that fails on the plan as it stood, with the fix now in the specification and
 the test or run that covers it. Findings R1 to R11 come from the first review and S1 to S4 from a second reading of
-the plan. F1 and F2 were found by the project's own runs after the RTL was written. The ring that F1 introduced was
+the plan. F1 to F7 were found by the project's own runs after the RTL was written. The ring that F1 introduced was
 reviewed in the same way. Its one fault, an empty-list case of S4 in the plan's wording of the credit rule, was
 already closed in the RTL, and the plan now states the rule.
 
