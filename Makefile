@@ -81,3 +81,13 @@ include eco/eco.mk
 .PHONY: grt-report
 grt-report: global-route
 	$(ORFS) NUM_CORES=2 run RUN_SCRIPT=flow/report_grt.tcl RUN_LOG_NAME_STEM=5_1_report
+
+# Setup slack of global routing's worst endpoints against the router's extracted wires, slow corner
+.PHONY: correlate
+correlate: route
+	$(ORFS) NUM_CORES=2 CORNERS=slow run RUN_SCRIPT=flow/correlate.tcl RUN_LOG_NAME_STEM=5_1_correlate
+	$(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_2_correlate_extract ECO_EXTRACT_DB=5_2_route_drt.odb \
+		ECO_EXTRACT_SPEF=5_2_correlate.spef
+	$(ORFS) NUM_CORES=2 CORNERS=slow run RUN_SCRIPT=flow/correlate.tcl RUN_LOG_NAME_STEM=5_2_correlate \
+		CORRELATE_DB=5_2_route_drt.odb CORRELATE_SPEF=5_2_correlate.spef
+	paste -d ' ' $(FLOW_RESULTS)/correlate_grt.txt $(FLOW_RESULTS)/correlate_route.txt > $(FLOW_RESULTS)/correlate.txt
