@@ -183,8 +183,9 @@ down in the next run. Pass 0's violations by kind and layer:
     Short                0   1989     98    463     12    585     94    386     26    420      1     26
     eolKeepOut           0  10737      0    734      0   1726      0    440      0    308      0     27
 
-The route was still in its later passes when this record was written; its end, the ECO and sign-off are still to
-come.
+Pass 1 left 4,883 violations after 57.3 minutes, at a peak of 47.7 GB for the stage so far (run 10: 4,495 after
+59.6 minutes). The route was still in its later passes when this record was written; its end, the ECO and sign-off
+are still to come.
 
 For the next run
 ----------------

@@ -149,7 +149,7 @@ the clock tree exists. Area is standard-cell area without the macros.
      - -127.57 placed; -53.19 at global routing
      - -22.48 at the tree (HB variant; BUFx2 variant -26.23); +14.35 at global routing
      - 0 at the first route, 27.30% of the resource used; two gcells one track over after the repairs
-     - 45,766 after the router's pass 0 (38.7 min, 45.6 GB peak); later passes running
+     - 45,766 after the router's pass 0 (38.7 min, 45.6 GB peak), 4,883 after pass 1 (57.3 min, 47.7 GB); later passes running
      - 109,298 placed; 121,586 at global routing
      - 19,771 placed
      - 5,262 at the tree (BUFx2 variant 10,068); 5,958 at global routing
