@@ -183,9 +183,21 @@ down in the next run. Pass 0's violations by kind and layer:
     Short                0   1989     98    463     12    585     94    386     26    420      1     26
     eolKeepOut           0  10737      0    734      0   1726      0    440      0    308      0     27
 
-Pass 1 left 4,883 violations after 57.3 minutes, at a peak of 47.7 GB for the stage so far (run 10: 4,495 after
-59.6 minutes). The route was still in its later passes when this record was written; its end, the ECO and sign-off
-are still to come.
+The route ended with 0 violations after the router's pass 6, 2 hours 34 minutes of routing and 2 hours 41 minutes
+for the stage (run 10: 2 hours 53 and 3 hours 2), at a peak of 47.7 GB, with 1,398,787 um of wire. Violations after
+each pass, as the log counts them, with each pass's time:
+
+.. code-block:: text
+
+    pass 0   45766   38 min 40 s
+    pass 1    4883   57 min 16 s
+    pass 2    2981   34 min 58 s
+    pass 3      39   17 min 38 s
+    pass 4       2    1 min 40 s
+    pass 5       2    0 min 00 s
+    pass 6       0    3 min 54 s
+
+Run 11's ECO and sign-off are still to come.
 
 For the next run
 ----------------

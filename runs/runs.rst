@@ -144,16 +144,16 @@ the clock tree exists. Area is standard-cell area without the macros.
      - placement 1 h 46 min, tree 35 min, global routing 85 min, detailed routing 2 h 53 min (47.8 GB, in swap), sign-off 58 min
    * - 11
      - e6ff558 (leaf reader select copies), flow of af0faf6 (chain ends by clock arrival, port hold margin 25 ps, setup margin 20 ps, HB delay cells at the tree)
-     - global routing; detailed routing started (HB variant); a BUFx2 variant on the same placement stopped in its hold repair at global routing
+     - detailed routing to the end (HB variant); a BUFx2 variant on the same placement stopped in its hold repair at global routing
      - -16.12 placed; 0 at the tree (20 ps margin); -20.56 at global routing (8 endpoints)
      - -127.57 placed; -53.19 at global routing
      - -22.48 at the tree (HB variant; BUFx2 variant -26.23); +14.35 at global routing
      - 0 at the first route, 27.30% of the resource used; two gcells one track over after the repairs
-     - 45,766 after the router's pass 0 (38.7 min, 45.6 GB peak), 4,883 after pass 1 (57.3 min, 47.7 GB); later passes running
+     - 0 after the router's pass 6 (45,766 after pass 0); ECO and sign-off not run
      - 109,298 placed; 121,586 at global routing
      - 19,771 placed
      - 5,262 at the tree (BUFx2 variant 10,068); 5,958 at global routing
-     - synthesis 2 min, floorplan 1 min, placement 1 h 39 min (2.0 GB), tree 28.5 min (3.8 GB), global routing 72.7 min (6.0 GB, five threads); pin access 4 min, detailed routing pass 0 38.7 min (45.6 GB)
+     - synthesis 2 min, floorplan 1 min, placement 1 h 39 min (2.0 GB), tree 28.5 min (3.8 GB), global routing 72.7 min (6.0 GB, five threads); detailed routing 2 h 34 min (stage 2 h 41 min, 47.7 GB)
 
 Runs 6 and 7 left no database: the machine that ran them was replaced. Their figures are the flow logs' lines as read
 during the runs. Run 6 showed the layer adjustments of global routing at work (M2 42.07%, M3 41.05%, M4 43.71%, M5
