@@ -21,6 +21,9 @@ if {[env_var_exists_and_non_empty CORRELATE_SPEF]} {
 }
 set_propagated_clock [all_clocks]
 
+# The timer builds its graph only on a timing query, and a pin property asked before that crashes it
+report_worst_slack -max
+
 # A property that the timer leaves without a value reads as a dash
 proc pin_value {pin property} {
     set value [get_property $pin $property]
@@ -58,13 +61,26 @@ if {$stage eq "grt"} {
     close $file
 }
 
+# Names hold brackets, which get_pins would read as patterns, and an empty pin list crashes the timer's
+# property query, so the names are escaped and a missing pin stops the script.
+proc exact_pin {name} {
+    set pins [get_pins -quiet [string map {[ {\[} ] {\]}} $name]]
+    if {[llength $pins] == 0} {
+        set pins [get_ports -quiet [string map {[ {\[} ] {\]}} $name]]
+    }
+    if {[llength $pins] != 1} {
+        error "Correlation: no pin $name"
+    }
+    return $pins
+}
+
 set file [open $::env(RESULTS_DIR)/correlate_$stage.txt w]
 foreach entry $endpoints {
     lassign $entry end_name start_name
-    set end_pin [get_pins $end_name]
-    set start_pin [get_pins -quiet $start_name]
+    set end_pin [exact_pin $end_name]
+    set start_pin [exact_pin $start_name]
     set end_inst [string range $end_name 0 [expr {[string last / $end_name] - 1}]]
-    set capture [get_pins -quiet $end_inst/CLK]
+    set capture [get_pins -quiet [string map {[ {\[} ] {\]}} $end_inst/CLK]]
     set launch_clock -
     if {[llength $start_pin] == 1} {
         set launch_clock [pin_value $start_pin arrival_max_rise]

@@ -197,7 +197,11 @@ each pass, as the log counts them, with each pass's time:
     pass 5       2    0 min 00 s
     pass 6       0    3 min 54 s
 
-Run 11's ECO and sign-off are still to come.
+On the router's database, extracted with OpenRCX in a session of its own and timed at the slow corner alone in the
+flow's mode, the worst setup slack is -20.26 ps before any ECO, against -20.56 ps on global routing's estimate:
+unlike run 10 (+0.033 ps at global routing, -55.6 ps routed), global routing's estimate held on the worst path. The
+endpoint-by-endpoint comparison (``make correlate``) stopped on a port startpoint (``tx_ready``) and was mended
+afterwards, but not run again. Run 11's ECO and sign-off are still to come.
 
 For the next run
 ----------------

@@ -47,7 +47,8 @@ at the tree and global routing, and HB delay cells for hold. Its figures so far 
   copies, which then drove the whole fanout again; the RTL now keeps them apart, for the next run.
 
 Run 11's detailed routing ended with 0 violations after 2 hours 34 minutes on twelve threads (run 10: 2 hours 53),
-at a peak of 47.7 GB, over the 40 GB that a step may take. Neither its ECO nor a sign-off has run, so S10 stays the source of every sign-off figure below. The next run
+at a peak of 47.7 GB, over the 40 GB that a step may take. On its extracted wires the worst setup slack at SS is
+-20.26 ps before any ECO (global routing's estimate: -20.56 ps). Neither its ECO nor a sign-off has run, so S10 stays the source of every sign-off figure below. The next run
 also gets a buffer after the egress pin registers' clock gate, which brought the port registers from -41.9 to
 -24.9 ps of the mean in a trial on run 11's tree.
 
