@@ -48,12 +48,15 @@ check-floorplan: global-place
 check-placed: place
 	openroad -exit -no_init -python scripts/check_floorplan.py $(FLOW_RESULTS)/3_place.odb
 
-# Every stage to GDS, the whole sign-off and the own checks; hours, outside CI
+# Every stage to GDS, the closed block's views, its sign-off and the own checks, then the late change
+# on the closed database with its views and sign-off; hours, outside CI. The ECO's part runs in a make
+# of its own, whose stage hashes read the closed database once it exists.
 .PHONY: signoff
-signoff: gds clock-report pictures pin-order-check
+signoff: gds clock-report pictures pin-order-check views-check
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(notdir $(FLOW_WORK)) --record || status=1; \
 	scripts/own_checks.sh $(FLOW_RESULTS) build/own_checks || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # Pin order page for the neighbors

@@ -33,6 +33,7 @@ ECO_DESIGN_JSON ?= eco/design_eco.json
 ECO_CORES = 4
 ECO_WINDOW_UM = 10
 ECO_LONG_UM = 40
+ECO_ROUTE_ITERATIONS = 10
 
 ECO_RESULTS = $(ECO_WORK)/results/asap7/sardonyx_are/base
 ECO_LOGS = $(ECO_WORK)/logs/asap7/sardonyx_are/base
@@ -41,7 +42,7 @@ ECO_STAMPS = $(ECO_WORK)/stamps
 LATE_ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 	DESIGN_JSON=$(ECO_DESIGN_JSON) WORK_HOME=$(ECO_WORK) NUM_CORES=$(ECO_CORES) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" LATE_CHANGE_DIR=$(CURDIR)/eco LATE_CHANGE_WINDOW_UM=$(ECO_WINDOW_UM) \
-	LATE_CHANGE_LONG_UM=$(ECO_LONG_UM)
+	LATE_CHANGE_LONG_UM=$(ECO_LONG_UM) LATE_CHANGE_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
 
 # Liberty views that the cone comparison reads, the flow's slow corner
 ECO_LIBERTY = $(wildcard $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT RVT SLVT, \
@@ -49,8 +50,8 @@ ECO_LIBERTY = $(wildcard $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LV
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
 
 # The hashes read the closed database, so they are taken only when the late change is asked for
-.PHONY: late-eco
-ifneq ($(filter late-eco,$(MAKECMDGOALS)),)
+.PHONY: late-eco eco-views eco-signoff
+ifneq ($(filter late-eco eco-views eco-signoff,$(MAKECMDGOALS)),)
 LATE_SYNTH_HASH := $(call content_hash,late $(ECO_DESIGN_JSON),$(ECO_DESIGN_JSON) $(ECO_PATCHES) $(FLOW_SOURCES) \
 	constraints/sardonyx_are.sdc flow/config.mk)
 LATE_CONES_HASH := $(call content_hash,$(LATE_SYNTH_HASH),eco/late_cones.py $(ECO_FROZEN_NETLIST))
@@ -109,4 +110,16 @@ $(ECO_STAMPS)/late-gds-$(LATE_GDS_HASH): | $(ECO_STAMPS)/late-route-$(LATE_ROUTE
 	$(LATE_ORFS) run RUN_SCRIPT=eco/late_report.tcl RUN_LOG_NAME_STEM=6_late_report
 	grep -qx 'ECO: wrote late_change_report.txt' $(ECO_LOGS)/6_late_report.log
 	rm -f $(ECO_STAMPS)/late-gds-* && touch $@
+
+# Hand-off views of the ECO revision, from its own GDS and final database, each read back once
+eco-views: late-eco
+	$(MAKE) --no-print-directory views-files-check FLOW_WORK=$(ECO_WORK) DESIGN_JSON=$(ECO_DESIGN_JSON) \
+		GDS_STAMP=$(ECO_STAMPS)/late-gds-$(LATE_GDS_HASH)
+
+# Sign-off of the ECO revision against the closed database that it started from. The run table
+# (runs/signoff.csv) keeps the closed block's figures, so this run is not recorded.
+eco-signoff: eco-views
+	signoff run $(ECO_SIGNOFF_CONFIG) -D flow=$(notdir $(ECO_WORK)) -D start=$(ECO_START_DB) \
+		--out build/signoff_eco/sardonyx_are
 endif
+

@@ -157,6 +157,27 @@ proc wire_box {wire} {
     return [list $x_min $y_min $x_max $y_max]
 }
 
+# Checksum of a kept wire's shapes
+# The router writes back the wires of nets whose nondefault rule was taken off for the route (below)
+# without their rule entries and default width flags, though it did not route them: ten clock nets
+# leaving the marker window came back so. This checksum leaves both out, as flow/eco_route.tcl's does,
+# so only a wire whose shapes changed counts as changed.
+proc wire_shape_checksum {wire} {
+    set sum 0
+    for {set i 0} {$i < [$wire length]} {incr i} {
+        set opcode [$wire getOpcode $i]
+        set base [expr {$opcode & 0x1f}]
+        if {$base == 3} {
+            continue
+        }
+        if {$base == 4 || $base == 5} {
+            set opcode [expr {$opcode & ~0x40}]
+        }
+        set sum [expr {($sum * 31 + [$wire getData $i] * 7 + $opcode) & 0x7fffffff}]
+    }
+    return $sum
+}
+
 # Cut down to the window
 # A kept wire that leaves the window is recorded, so that the route can be checked to have left it
 # alone. Nets of later groups are taken away like nets outside the window.
@@ -175,7 +196,7 @@ foreach net [$block getNets] {
     if {$wire ne "NULL"} {
         set box [wire_box $wire]
         if {[overlaps_window {*}$box]} {
-            dict set kept $name [wire_checksum $wire]
+            dict set kept $name [wire_shape_checksum $wire]
             if {![inside_window {*}$box]} {
                 dict set crossing $name 1
             }
@@ -240,6 +261,18 @@ dict for {name unused} $crossing {
     [$block findNet $name] clearGuides
 }
 
+# Only the listed nets are routed: every kept net loses its guides too and stands as it is. In the
+# window of the two nets of a corner spacing marker, the router's own checker (drt::check_drc) found
+# 226 markers on the cut copy before any route: 207 of minimum area on M1 pins of cells that the new
+# die's west edge clips, the rest end-of-line and spacing markers on kept wires. With their guides,
+# the router ripped up kept nets to clear them and could not route one of them again (DRT-0255 at the
+# south edge), and a kept guide that the new die clipped to a sliver on its east edge stopped track
+# assignment (DRT-0406). Sign-off's DRC of the whole merged layout judges the result.
+dict for {name unused} $kept {
+    [$block findNet $name] clearGuides
+}
+puts "ECO: the [dict size $kept] kept nets in the window lose their guides and are not routed"
+
 # Clock rules off the kept wires, as in flow/eco_route.tcl
 # The router reads a kept wire of a net with a nondefault rule without its tapering at the pins and
 # then sees spacing violations at clock sinks that it did not route itself.
@@ -253,7 +286,30 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_late_drc_$group_index.r
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+# The router also rips up kept nets beside markers that it cannot clear, even without guides, and in
+# the marker window's 17th pass it then stopped on one of them (DRT-0255). The listed nets are routed
+# in the first passes, so the route ends after LATE_CHANGE_ROUTE_ITERATIONS passes.
+lappend route_args -droute_end_iter $::env(LATE_CHANGE_ROUTE_ITERATIONS)
 detailed_route {*}$route_args
+
+# Markers of the router's checker that name a listed net
+# The cut's own markers name kept nets only; sign-off's DRC of the merged layout is the judge.
+set file [open $::env(REPORTS_DIR)/5_2_late_drc_$group_index.rpt]
+set markers 0
+set listed 0
+while {[gets $file line] >= 0} {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+        incr markers
+        foreach source [split [string trim $sources] " "] {
+            if {[regexp {^net:(.*)$} $source -> name] && [dict exists $reroute $name]} {
+                incr listed
+                break
+            }
+        }
+    }
+}
+close $file
+puts "ECO: the router's checker left $markers markers in the window, $listed of them on the nets routed here"
 
 # Nets with new wires
 set written {}
@@ -266,7 +322,7 @@ foreach net [$block getNets] {
             error "ECO: net $name was not routed"
         }
         lappend written $net
-    } elseif {[dict exists $kept $name] && ($wire eq "NULL" || [wire_checksum $wire] != [dict get $kept $name])} {
+    } elseif {[dict exists $kept $name] && ($wire eq "NULL" || [wire_shape_checksum $wire] != [dict get $kept $name])} {
         if {[dict exists $crossing $name]} {
             lappend disturbed $name
         }

@@ -17,9 +17,12 @@ VIEWS_RUN = $(ORFS) NUM_CORES=$(VIEWS_CORES) run VIEWS_DIR=$(VIEWS)
 VIEWS_PYTHON = $(or $(PYTHON_EXE),python3)
 GDS_STAMP = $(STAMPS)/gds-$(GDS_HASH)
 
-.PHONY: views views-check views-clean
+.PHONY: views views-files views-check views-files-check views-clean
 
-views: gds $(VIEWS_FILES)
+# views builds the flow's GDS first; views-files takes the GDS that GDS_STAMP names as it is, so that
+# the ECO revision's views come from its own final database (eco/eco.mk)
+views: gds views-files
+views-files: $(VIEWS_FILES)
 
 $(VIEWS_GDS): $(GDS_STAMP)
 	mkdir -p $(VIEWS)
@@ -59,7 +62,8 @@ $(VIEWS)/sardonyx_are_%.lib: $(VIEWS_SDC) $(VIEWS_SPEF) flow/views_model.tcl flo
 	test -s $@
 
 # Each view read back once by the tool that consumes it
-views-check: views
+views-check: views views-files-check
+views-files-check: views-files
 	$(VIEWS_PYTHON) scripts/check_views.py --views $(VIEWS) --results $(FLOW_RESULTS) --work $(FLOW_WORK)/views_check \
 		--platform $(FLOW_HOME)/platforms/asap7 --design $(DESIGN_JSON)
 
