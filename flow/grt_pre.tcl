@@ -3,10 +3,15 @@
 # Run 5's first detailed routing pass left 34,000 of its 60,451 violations on M2 and 16,000 on M3,
 # while global routing had filled M5, M6 and M7 to only 15%, 14% and 3% under the platform's flat
 # 0.25. Holding more of M2 to M4 back sends longer nets up, where the router has room.
+#
+# Over an SRAM, which blocks M1 to M4, M6 is the only horizontal layer. Run 12's first route used
+# 20.9% of M5, 28.7% of M6 and 5.5% of M7, yet its route after the slew repair left three gcells one
+# track over on M6 above peer 4's upper SRAM, on that SRAM's read data bus (GRT-0116). M5 to M7 are
+# held back by 0.1 instead of 0.2, which gives each gcell over a macro about one more M6 track.
 set_global_routing_layer_adjustment M2 0.6
 set_global_routing_layer_adjustment M3 0.5
 set_global_routing_layer_adjustment M4 0.35
-set_global_routing_layer_adjustment M5-M7 0.2
+set_global_routing_layer_adjustment M5-M7 0.1
 
 # Slew margin of the repair at global routing
 # Run 8 met Liberty's 320 ps on global routing's estimate here, yet 236 pins reached up to 405 ps
