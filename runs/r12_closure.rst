@@ -67,3 +67,26 @@ database), toward the tree, so its read data crosses the macro. Run 11 passed th
 nearest the center so that their pins face their leaf readers, or widening the channels there, is the change to judge
 at global routing next; run 12 has stopped at this stage and resumes from its tree.
 
+Global routing again, with more of M5 to M7
+-------------------------------------------
+
+The gcells over capacity lie where M6 is the only horizontal layer, over an SRAM that blocks M1 to M4, while the
+first route had used 20.9% of M5, 28.7% of M6 and 5.5% of M7. The global router now holds M5 to M7 back by 0.1
+instead of 0.2 (commit d0242c9), which gives each gcell over a macro about one more M6 track, and run 12 resumed from
+its tree with that alone (``make global-route``, ten threads, beside other work). The stage passed in 74.6 minutes
+at 5.9 GB: pin access 6.9 minutes, the first route 2.6 minutes with no overflow (24.36% of the resource used: M2
+40.75%, M3 37.21%, M4 40.75%, M5 17.21%, M6 26.40%, M7 3.73%), the slew repair 14 minutes (886 buffers in 458 nets,
+584 cells resized) and its route with no overflow, then the setup and hold repair 48 minutes (1,625 endpoints under
+the 30 ps margin, 156 buffers, 1,292 cells resized, 15 cloned; 495 hold endpoints, 626 hold buffers) and its route
+with no overflow. ``make grt-report`` on the result, slow corner, ``func``:
+
+.. code-block:: text
+
+    Global routing: 120940 cells without taps and SRAMs, 5999 of them hold cells
+    Global routing: setup worst slack 5.297540205469323 ps over 0 endpoints
+    Global routing: hold worst slack 14.48363657022616 ps over 0 endpoints
+
+The repair stopped short of its 30 ps margin (RSZ-0062) at +5.3 ps, so by run 11's correlation (routed slack down
+to 40 ps below global routing's, 28 ps or more for one endpoint in twenty) some endpoints will need the flavor ECO
+after detailed routing, as in run 11.
+
