@@ -30,10 +30,13 @@ ECO_START_SDC ?= $(dir $(ECO_START_DB))6_final.sdc
 ECO_FROZEN_NETLIST ?= $(dir $(ECO_START_DB))1_2_yosys.v
 ECO_WORK ?= build/flow_eco
 ECO_DESIGN_JSON ?= eco/design_eco.json
-ECO_CORES = 4
+ECO_CORES = 8
 ECO_WINDOW_UM = 10
 ECO_LONG_UM = 40
-ECO_ROUTE_ITERATIONS = 10
+# Last pass of the window route (the router's -droute_end_iter: passes 0 to 12). Kept nets that the
+# router rips up in later passes can stop it (eco/late_route.tcl), and the route is then run again
+# with fewer passes.
+ECO_ROUTE_ITERATIONS = 12
 
 ECO_RESULTS = $(ECO_WORK)/results/asap7/sardonyx_are/base
 ECO_LOGS = $(ECO_WORK)/logs/asap7/sardonyx_are/base
@@ -42,7 +45,7 @@ ECO_STAMPS = $(ECO_WORK)/stamps
 LATE_ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 	DESIGN_JSON=$(ECO_DESIGN_JSON) WORK_HOME=$(ECO_WORK) NUM_CORES=$(ECO_CORES) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" LATE_CHANGE_DIR=$(CURDIR)/eco LATE_CHANGE_WINDOW_UM=$(ECO_WINDOW_UM) \
-	LATE_CHANGE_LONG_UM=$(ECO_LONG_UM) LATE_CHANGE_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
+	LATE_CHANGE_LONG_UM=$(ECO_LONG_UM)
 
 # Liberty views that the cone comparison reads, the flow's slow corner
 ECO_LIBERTY = $(wildcard $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT RVT SLVT, \
@@ -50,8 +53,8 @@ ECO_LIBERTY = $(wildcard $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LV
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
 
 # The hashes read the closed database, so they are taken only when the late change is asked for
-.PHONY: late-eco eco-views eco-signoff
-ifneq ($(filter late-eco eco-views eco-signoff,$(MAKECMDGOALS)),)
+.PHONY: late-eco eco-views eco-signoff late-eco-hashes
+ifneq ($(filter late-eco eco-views eco-signoff late-eco-hashes,$(MAKECMDGOALS)),)
 LATE_SYNTH_HASH := $(call content_hash,late $(ECO_DESIGN_JSON),$(ECO_DESIGN_JSON) $(ECO_PATCHES) $(FLOW_SOURCES) \
 	constraints/sardonyx_are.sdc flow/config.mk)
 LATE_CONES_HASH := $(call content_hash,$(LATE_SYNTH_HASH),eco/late_cones.py $(ECO_FROZEN_NETLIST))
@@ -61,6 +64,11 @@ LATE_ROUTE_HASH := $(call content_hash,$(LATE_CHANGE_HASH),eco/late_route.tcl ec
 LATE_GDS_HASH := $(call content_hash,$(LATE_ROUTE_HASH),eco/late_report.tcl flow/config_post.mk flow/final_pre.tcl)
 
 late-eco: $(ECO_STAMPS)/late-gds-$(LATE_GDS_HASH)
+
+# The steps' stamps, without running any (make -n would run the recipes that call make)
+late-eco-hashes:
+	@echo "late-synth-$(LATE_SYNTH_HASH) late-cones-$(LATE_CONES_HASH) late-start-$(LATE_START_HASH)"
+	@echo "late-change-$(LATE_CHANGE_HASH) late-route-$(LATE_ROUTE_HASH) late-gds-$(LATE_GDS_HASH)"
 
 # A trial may name sources of its own (ECO_DESIGN_JSON), which then need no patched copy
 $(ECO_STAMPS)/late-synth-$(LATE_SYNTH_HASH):
@@ -90,18 +98,37 @@ $(ECO_STAMPS)/late-change-$(LATE_CHANGE_HASH): | $(ECO_STAMPS)/late-start-$(LATE
 	rm -f $(ECO_STAMPS)/late-change-* && touch $@
 
 # The first group's session counts the groups. Each group is routed on the database that holds the
-# wires of the groups before it, and the last merge writes 5_2_route.odb.
+# wires of the groups before it, and the last merge writes 5_2_route.odb. Each group that is merged
+# leaves a stamp of its own under the step's hash, so a stopped route goes on from the next group.
+# A route that stops on a kept net that the router ripped up (DRT-1231, DRT-0255) in pass N is run
+# again with passes 0 to N-1, since the router repeats itself at a fixed thread count.
+LATE_ROUTE_LOG = $(ECO_LOGS)/5_2_late_route_$$group.log
 $(ECO_STAMPS)/late-route-$(LATE_ROUTE_HASH): | $(ECO_STAMPS)/late-change-$(LATE_CHANGE_HASH)
-	rm -f $(ECO_RESULTS)/5_2_late_wires_*.tcl $(ECO_RESULTS)/5_2_late_routed_*.odb $(ECO_RESULTS)/5_2_late_groups.txt
+	if ! ls $(ECO_STAMPS)/late-group-$(LATE_ROUTE_HASH)-* > /dev/null 2>&1; then \
+		rm -f $(ECO_STAMPS)/late-group-* $(ECO_RESULTS)/5_2_late_wires_*.tcl $(ECO_RESULTS)/5_2_late_routed_*.odb \
+			$(ECO_RESULTS)/5_2_late_groups.txt; \
+	fi
+	rm -f $(ECO_RESULTS)/5_2_route.odb
 	group=0; while [ ! -f $(ECO_RESULTS)/5_2_late_groups.txt ] || [ $$group -lt $$(cat $(ECO_RESULTS)/5_2_late_groups.txt) ]; do \
-		$(LATE_ORFS) run RUN_SCRIPT=eco/late_route.tcl RUN_LOG_NAME_STEM=5_2_late_route_$$group LATE_CHANGE_GROUP=$$group; \
-		grep -q "^ECO: wrote 5_2_late_wires_$$group.tcl" $(ECO_LOGS)/5_2_late_route_$$group.log || exit 1; \
-		$(LATE_ORFS) run RUN_SCRIPT=eco/late_merge.tcl RUN_LOG_NAME_STEM=5_2_late_merge_$$group LATE_CHANGE_GROUP=$$group; \
-		grep -qx "ECO: wrote 5_2_late_routed_$$group.odb" $(ECO_LOGS)/5_2_late_merge_$$group.log || exit 1; \
+		if [ ! -f $(ECO_STAMPS)/late-group-$(LATE_ROUTE_HASH)-$$group ]; then \
+			passes=$(ECO_ROUTE_ITERATIONS); \
+			until $(LATE_ORFS) run RUN_SCRIPT=eco/late_route.tcl RUN_LOG_NAME_STEM=5_2_late_route_$$group \
+					LATE_CHANGE_GROUP=$$group LATE_CHANGE_ROUTE_ITERATIONS=$$passes; do \
+				grep -q 'DRT-1231\|DRT-0255' $(LATE_ROUTE_LOG) || exit 1; \
+				last=$$(grep -o 'Start [0-9]*[a-z]* optimization iteration' $(LATE_ROUTE_LOG) | tail -1 | tr -dc 0-9); \
+				[ "$$last" -gt 3 ] || exit 1; \
+				passes=$$((last - 1)); \
+				echo "ECO: group $$group stopped in pass $$last of its route, routed again with passes 0 to $$passes"; \
+			done; \
+			grep -q "^ECO: wrote 5_2_late_wires_$$group.tcl" $(LATE_ROUTE_LOG) || exit 1; \
+			$(LATE_ORFS) run RUN_SCRIPT=eco/late_merge.tcl RUN_LOG_NAME_STEM=5_2_late_merge_$$group LATE_CHANGE_GROUP=$$group; \
+			grep -qx "ECO: wrote 5_2_late_routed_$$group.odb" $(ECO_LOGS)/5_2_late_merge_$$group.log || exit 1; \
+			touch $(ECO_STAMPS)/late-group-$(LATE_ROUTE_HASH)-$$group; \
+		fi; \
 		group=$$((group + 1)); \
 	done
 	test -f $(ECO_RESULTS)/5_2_route.odb
-	rm -f $(ECO_STAMPS)/late-route-* && touch $@
+	rm -f $(ECO_STAMPS)/late-route-* $(ECO_STAMPS)/late-group-* && touch $@
 
 # Fill, final report and GDS with the flow's own steps
 $(ECO_STAMPS)/late-gds-$(LATE_GDS_HASH): | $(ECO_STAMPS)/late-route-$(LATE_ROUTE_HASH)

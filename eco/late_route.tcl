@@ -26,8 +26,8 @@ close $file
 
 # Groups
 # Nets whose boxes, widened by LATE_CHANGE_WINDOW_UM on each side, overlap fall into one group. A net
-# longer than LATE_CHANGE_LONG_UM (the new signal from the combine to the register block) is a group
-# of its own, so that its window stays a thin strip instead of taking in everything along its way.
+# longer than LATE_CHANGE_LONG_UM (the new signal from the combine to the register block) joins only
+# other long nets, so that the short groups' windows do not take in everything along its way.
 set margin [expr {int($::env(LATE_CHANGE_WINDOW_UM) * $dbu)}]
 set long [expr {int($::env(LATE_CHANGE_LONG_UM) * $dbu)}]
 set boxes {}
@@ -58,10 +58,14 @@ dict for {name unused} $all_reroute {
         [expr {int($x_max) + $margin}] [expr {int($y_max) + $margin}]]
 }
 
+# Groups of one kind whose boxes overlap are merged. Long nets join only long nets. Routed one by
+# one, the late change's eight long nets would take eight windows of 35 to 55 um by 60 to 125 um and a
+# session each (the first short group's took 14 minutes: loading and cutting the database, pin access
+# and the first two passes over the window); they overlap one another, so they now share one window.
 proc boxes_overlap {a b} {
     lassign $a kind_a names_a a_x_min a_y_min a_x_max a_y_max
     lassign $b kind_b names_b b_x_min b_y_min b_x_max b_y_max
-    return [expr {$kind_a eq "short" && $kind_b eq "short" && $a_x_max >= $b_x_min && $a_x_min <= $b_x_max &&
+    return [expr {$kind_a eq $kind_b && $a_x_max >= $b_x_min && $a_x_min <= $b_x_max &&
         $a_y_max >= $b_y_min && $a_y_min <= $b_y_max}]
 }
 
@@ -286,9 +290,12 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_late_drc_$group_index.r
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-# The router also rips up kept nets beside markers that it cannot clear, even without guides, and in
-# the marker window's 17th pass it then stopped on one of them (DRT-0255). The listed nets are routed
-# in the first passes, so the route ends after LATE_CHANGE_ROUTE_ITERATIONS passes.
+# The router also rips up kept nets beside markers that it cannot clear, even without guides, and
+# then stops on them: in the marker window's 18th pass (DRT-0255, no path for a kept net) and in the
+# late change's second window's 8th pass (DRT-1231, no access point on a kept scan enable pin). The
+# listed nets are routed in the first passes (in the first window, 338 markers after the first pass,
+# 251 after the second and 236 after the eleventh, none of them on a listed net), so the route ends
+# after LATE_CHANGE_ROUTE_ITERATIONS passes.
 lappend route_args -droute_end_iter $::env(LATE_CHANGE_ROUTE_ITERATIONS)
 detailed_route {*}$route_args
 
