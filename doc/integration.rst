@@ -2,8 +2,8 @@ Integration notes
 =================
 
 These notes are for the SmartNIC top. The outline and the pin order are fixed since RTL freeze, and the figures
-below come from the sign-off run that each names. No layout of the block is signed off yet (see the README), so
-every figure may still move with the closing run.
+below come from the sign-off run that each names. Sign-off S15 (run 11's routed layout with its ECO, see the README)
+passed; the layout that release 1.0 hands off may still come from a later run, whose figures then replace these.
 
 Clocks and budgets
 ------------------
@@ -11,7 +11,7 @@ Clocks and budgets
 The port budgets of the Sardonyx-ARE interface document (375 ps for ingress and credits, 420 ps for egress, 2.0 ns
 for the register port, 30% of the period for scan) count from the mean clock arrival over the block's registers of
 each clock, midway between early and late. The top must balance the neighbors' registers to that arrival. Sign-off
-S13 (run 11's routed layout with its ECO) measured these means from the clock pins:
+S15 (run 11's routed layout with its ECO) measured these means from the clock pins:
 
 .. list-table::
    :header-rows: 1
@@ -44,9 +44,9 @@ Supplies and power
 ------------------
 
 ``VDD`` and ``VSS`` reach the block on M9 only, as the pin shapes of the block's grid (234 for ``VDD`` and 237 for
-``VSS`` in sign-off S13), which the top's grid lands on directly. Signal pins sit on M5 and M7. Sign-off S13 counted
-174.8 mW on the workload run at TT in functional mode, SRAMs included, with a static drop of 0.90% on ``VDD`` and
-0.91% on ``VSS`` from those pins, against 3% allowed.
+``VSS`` in sign-off S13, whose grid S15 shares), which the top's grid lands on directly. Signal pins sit on M5 and M7.
+Sign-off S15 counted 174.8 mW on the workload run at TT in functional mode, SRAMs included, with a static drop of
+0.91% at worst from those pins, against 3% allowed.
 
 Scan
 ----
@@ -83,7 +83,8 @@ a LEF abstract (signal pins on M5 and M7, supplies on M9, every routing layer bl
 the three corners (the kit has one set of extraction rules), the SDC of ``func`` and ``shift`` as sign-off reads them,
 and a Liberty timing model for each mode and corner, each written in a session with that corner alone and from an
 SDC without driving cells. ``make views-check`` reads each view back with the tool that consumes it (OpenSTA for the
-netlist, SPEF, SDC and models, OpenROAD for the LEF, KLayout for the GDS).
+netlist, SPEF, SDC and models, OpenROAD for the LEF, KLayout for the GDS). The views of S15's database were built and
+read back so (18 of 18 items).
 
 Late change
 -----------

@@ -304,11 +304,58 @@ and setup stayed at +0.18 ps. Sign-off S13 ran on that database (fill, final and
     power 174.8 mW, IR drop 0.90% (VDD) and 0.91% (VSS), DRC, LVS, equivalence, gate-level simulation and
     mutants (27 of 30 and 19 of 20) pass; own checks pass on the same database
 
-Routing the corner spacing marker's two nets again was tried on S13's database with ``flow/eco_route.tcl`` on eight
+Routing the corner spacing marker's two nets again was first tried on S13's database with ``flow/eco_route.tcl`` on eight
 threads, beside S13 and run 12's global routing. Pin access over the whole die took 10 minutes, and the router's
 first pass stood at 20.7 GB after 1 minute 47 seconds (10%, with the two nets still to route), after which the
 machine ran out of memory and the route was stopped at 10:00. A route of two nets thus costs what a route of the
-whole block costs in memory, and more than the time left in the session, so the marker stays in ``signoff/pending``.
+whole block costs in memory, and more than the time left in the session, and the marker stayed in ``signoff/pending`` for S13.
+
+
+The marker's two nets routed in a window: S14 and S15
+-----------------------------------------------------
+
+The two nets of the marker were then routed again in a window (``eco/late_route.tcl`` and ``eco/late_merge.tcl`` of
+commit 293ee80, called by hand): their wires were taken off S13's ECO database and new guides given by an
+incremental global route, and a copy of the database cut down to a window of 32.2 x 35.7 um around them (521.8 to
+554.0 um in x, 79.6 to 115.3 um in y) kept the 3,495 routed nets and the cells that reach into it, took 123,035 nets
+and 126,487 cells away, and shrank the die and the gcell grid to the window. Every kept net lost its guides, so that
+the router routed only the two nets. The session took 5 minutes 46 seconds at 3.35 GB on four threads; the router's
+checker left 201 markers in the window, none of them on the two nets, all of them the cut's own (minimum area of the
+pins that the new die clips, end-of-line and spacing markers on kept wires, which the router's checker found on the
+cut copy before any route). The merge put the two new wires into the whole database in about a minute. Two earlier
+tries stopped: the router's track assignment on a kept guide that the new die clipped to a sliver on its edge
+(DRT-0406), and, with the kept nets' guides cleared only where they reached the edge, the router's 18th pass on a
+kept net that it had ripped up beside the cut's markers and could not route again (DRT-0255). The route now ends
+after its first passes and clears every kept net's guides.
+
+Fill, the final report and the GDS then ran in a folder of their own (``flow_s14``, 12 minutes on four threads).
+Sign-off S14 on it (``signoff run signoff/sardonyx_are.toml -D flow=flow_s14 --record``, 59.5 minutes, 19.6 GB at
+its peak) failed only on the pending row, whose marker was gone:
+
+.. code-block:: text
+
+    FAIL  routing      6 of 7 items passed, 3540 s
+            fail pending/rules/Corner_Spacing/M4: nothing fails under the pending row
+            sardonyx_are:routing:rules/Corner_Spacing/M4: remove the row
+    SIGNOFF FAIL sardonyx_are (not signed off): 27 passed; failed: routing
+
+With the row taken out of ``signoff/pending``, sign-off S15 ran on the same database (``--out`` of its own):
+
+.. code-block:: text
+
+    SIGNOFF PASS sardonyx_are: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    setup/func/SS      +0.181 ps   (TT +160.2 ps, FF +233.1 ps; shift +6.50 ns at SS)
+    hold/func/SS       +1.049 ps   (TT +5.062 ps, FF +1.537 ps; the same in shift)
+    port_skew/SS/clk   43.3 ps of 47.06 allowed
+    clock slew 53.2 ps at TT, DRC 0, router violations 0, IR drop 0.91%, power 174.8 mW
+    wire 1,398,791 um, 1,558,504 vias, 121,586 placed cells, utilization 56.8%
+    mutants 27 of 30 and 19 of 20 caught
+
+The own checks (``scripts/own_checks.sh``) pass on the same database, and the hand-off views built from it
+(``make views-files-check FLOW_WORK=build/flow_s14`` with its GDS named as the stamp) were read back, 18 of 18 items
+passing. S15 is the block's first ``SIGNOFF PASS``. It is not the closure that the flow must give: run 11 predates
+the leaf readers' kept drain registers, its stages after detailed routing were called by hand, and the marker's two
+nets were routed by hand in a window, none of it from one ``make signoff`` on a clean checkout.
 
 
 Placement density trial

@@ -261,8 +261,20 @@ Bench and sign-off runs on the RTL:
      - OPEN, 27 passed; setup +0.181 ps and hold +1.049 ps at SS, hold +1.537 ps at FF, port skew 43.3 ps, slew 298.5 ps, IR 0.90% and 0.91%, DRC, LVS, equivalence, gate-level simulation and mutants pass; routing open on one pending M4 corner spacing marker
      - 3.879
      - 3.999
+   * - S14
+     - 293ee80, S13's database with the marker's two nets routed again in a window
+     - whole sign-off, both modes, every corner
+     - FAIL, 27 passed; the marker is gone, and routing failed only on its pending row (nothing fails under it); every figure as S13's
+     - 3.879
+     - 3.999
+   * - S15
+     - 293ee80, S14's database, with the corner spacing row taken out of ``signoff/pending``
+     - whole sign-off, both modes, every corner
+     - PASS, 28 passed; setup +0.181 ps and hold +1.049 ps at SS, hold +1.537 ps at FF, port skew 43.3 ps, slew 298.5 ps, clock slew 53.2 ps, IR 0.91%, power 174.8 mW, DRC, LVS, equivalence, gate-level simulation and mutants (27 of 30, 19 of 20) pass
+     - 3.879
+     - 3.999
 
 Records: ``r01_first_synthesis.rst`` (run 1), ``r02_first_placement.rst`` (runs 2 and 3), ``r04_first_tree.rst``
 (run 4), ``r08_first_detailed_route.rst`` (runs 8 and 9, sign-off runs S8 and S9), ``r05_tree_to_gds.rst`` (run 5 and sign-off runs S5a and S5b), ``o01_own_checks.rst`` (own checks on bad inputs),
-``r10_grid_and_tree.rst`` (run 10 and sign-off run S10), ``r11_closure.rst`` (run 11, sign-off runs S11 to S13, the
+``r10_grid_and_tree.rst`` (run 10 and sign-off run S10), ``r11_closure.rst`` (run 11, sign-off runs S11 to S15, the
 placement density trial), ``r12_closure.rst`` (run 12), ``e01_late_change.rst`` (the late change on run 11), ``b02_workload_throughput.rst`` (runs B1 and B2), ``b03_mutants.rst`` (run B3).
