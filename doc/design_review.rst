@@ -153,7 +153,7 @@ already closed in the RTL, and the plan now states the rule.
        merged the original drain registers into the first group's copies, which then drove the whole fanout and
        missed setup by 20.6 ps, so the original registers' process got a keep attribute too (flow synthesis keeps
        all four). The bench, coverage and latency bench pass with both changes. Run 11 itself kept the merged
-       netlist and met setup at SS only after the flavor ECO (+0.18 ps at sign-off S11 to S13); run 12 carries both
+       netlist and met setup at SS only after the flavor ECO (+0.18 ps at sign-off S11 to S15); run 12 carries both
        changes
    * - F6
      - Found at sign-off S10 of run 10. Scan input paths missed hold by up to 26.9 ps at SS after meeting the flow's
@@ -167,7 +167,7 @@ already closed in the RTL, and the plan now states the rule.
        flavor ECO swaps the clock buffer of a port register still more than 44 ps (late arrival) from the mean and
        slows the launching register of a scan hop that misses hold
      - Run 11: scan input hold met at every corner at sign-off S11. Routing moved a tail chosen at +19.8 ps to
-       +48.0 ps (S11); the ECO's port skew pass brought every port register inside 47.06 ps at S12 and S13, and its
+       +48.0 ps (S11); the ECO's port skew pass brought every port register inside 47.06 ps at S12 to S15, and its
        scan hop pass mended S11's last hold miss (-1.76 ps at FF) at S13. The 10 ps window and the gate buffer are
        in run 12, whose sign-off is still to come
    * - F7
@@ -177,3 +177,21 @@ already closed in the RTL, and the plan now states the rule.
      - low
      - The tree's hold repair may use the HB delay cells
      - Run 11: 5,262 hold cells against 10,068 on the same placement, and the hold margin met at global routing
+   * - F8
+     - Found in run 12's global routing. After the slew repair, three gcells were one track over on M6 above peer
+       4's upper SRAM, on that SRAM's read data bus to leaf reader p4, whose registers sit west of the mirrored
+       stack while its pins face east; over an SRAM, which blocks M1 to M4, M6 is the only horizontal layer, while
+       the first route had used 28.7% of M6 and 5.5% of M7
+     - medium
+     - Global routing holds M5 to M7 back by 0.1 instead of 0.2. Turning the stacks so that their pins face their
+       leaf readers was not tried
+     - Run 12's global routing, resumed from its tree: no overflow at any of its routes (24.36% of the resource
+       used at the first), setup +5.3 ps and hold +14.5 ps at SS. Its detailed route is still to come
+   * - F9
+     - Found at sign-off S11 of run 11. One corner spacing marker on M4 between the wires of two nets, which the
+       detailed router's own check passed, and which no flavor ECO can move
+     - low
+     - The two nets are routed again in a window of the routed database cut down around them, with every other net
+       kept as it was, and the new wires put back into the whole database (the late change's window route)
+     - Sign-off S14 found no marker, and S15 passed with the pending row taken out
+
