@@ -37,6 +37,7 @@ ECO_LONG_UM = 40
 # router rips up in later passes can stop it (eco/late_route.tcl), and the route is then run again
 # with fewer passes.
 ECO_ROUTE_ITERATIONS = 12
+ECO_ROUTE_TRIES = 6
 
 ECO_RESULTS = $(ECO_WORK)/results/asap7/sardonyx_are/base
 ECO_LOGS = $(ECO_WORK)/logs/asap7/sardonyx_are/base
@@ -100,25 +101,36 @@ $(ECO_STAMPS)/late-change-$(LATE_CHANGE_HASH): | $(ECO_STAMPS)/late-start-$(LATE
 # The first group's session counts the groups. Each group is routed on the database that holds the
 # wires of the groups before it, and the last merge writes 5_2_route.odb. Each group that is merged
 # leaves a stamp of its own under the step's hash, so a stopped route goes on from the next group.
-# A route that stops on a kept net that the router ripped up (DRT-1231, DRT-0255) in pass N is run
-# again with passes 0 to N-1, since the router repeats itself at a fixed thread count.
+# A route that stops on a kept net that the router moved (DRT-0206, DRT-0255, naming the net) is run
+# again with that net standing, and one that stops on a pin without access (DRT-1231) or on a net
+# already standing in pass N is run again with passes 0 to N-1, since the router repeats itself at a
+# fixed thread count; at most ECO_ROUTE_TRIES sessions a group.
 LATE_ROUTE_LOG = $(ECO_LOGS)/5_2_late_route_$$group.log
 $(ECO_STAMPS)/late-route-$(LATE_ROUTE_HASH): | $(ECO_STAMPS)/late-change-$(LATE_CHANGE_HASH)
 	if ! ls $(ECO_STAMPS)/late-group-$(LATE_ROUTE_HASH)-* > /dev/null 2>&1; then \
 		rm -f $(ECO_STAMPS)/late-group-* $(ECO_RESULTS)/5_2_late_wires_*.tcl $(ECO_RESULTS)/5_2_late_routed_*.odb \
-			$(ECO_RESULTS)/5_2_late_groups.txt; \
+			$(ECO_RESULTS)/5_2_late_groups.txt $(ECO_RESULTS)/5_2_late_frozen_*.txt; \
 	fi
 	rm -f $(ECO_RESULTS)/5_2_route.odb
 	group=0; while [ ! -f $(ECO_RESULTS)/5_2_late_groups.txt ] || [ $$group -lt $$(cat $(ECO_RESULTS)/5_2_late_groups.txt) ]; do \
 		if [ ! -f $(ECO_STAMPS)/late-group-$(LATE_ROUTE_HASH)-$$group ]; then \
-			passes=$(ECO_ROUTE_ITERATIONS); \
+			passes=$(ECO_ROUTE_ITERATIONS); tries=1; frozen=$(ECO_RESULTS)/5_2_late_frozen_$$group.txt; \
 			until $(LATE_ORFS) run RUN_SCRIPT=eco/late_route.tcl RUN_LOG_NAME_STEM=5_2_late_route_$$group \
 					LATE_CHANGE_GROUP=$$group LATE_CHANGE_ROUTE_ITERATIONS=$$passes; do \
-				grep -q 'DRT-1231\|DRT-0255' $(LATE_ROUTE_LOG) || exit 1; \
-				last=$$(grep -o 'Start [0-9]*[a-z]* optimization iteration' $(LATE_ROUTE_LOG) | tail -1 | tr -dc 0-9); \
-				[ "$$last" -gt 3 ] || exit 1; \
-				passes=$$((last - 1)); \
-				echo "ECO: group $$group stopped in pass $$last of its route, routed again with passes 0 to $$passes"; \
+				tries=$$((tries + 1)); [ $$tries -le $(ECO_ROUTE_TRIES) ] || exit 1; \
+				net=$$(grep -o 'checkConnectivity break, net [^ ]*\|cannot find path of net [^ ]*' $(LATE_ROUTE_LOG) | \
+					tail -1 | awk '{print $$NF}'); \
+				if [ -n "$$net" ] && ! grep -qxF "$$net" $$frozen 2> /dev/null; then \
+					echo "$$net" >> $$frozen; \
+					echo "ECO: group $$group stopped on kept net $$net, routed again with that net standing"; \
+				elif grep -q 'DRT-1231\|DRT-0255' $(LATE_ROUTE_LOG); then \
+					last=$$(grep -o 'Start [0-9]*[a-z]* optimization iteration' $(LATE_ROUTE_LOG) | tail -1 | tr -dc 0-9); \
+					[ "$$last" -gt 3 ] || exit 1; \
+					passes=$$((last - 1)); \
+					echo "ECO: group $$group stopped in pass $$last of its route, routed again with passes 0 to $$passes"; \
+				else \
+					exit 1; \
+				fi; \
 			done; \
 			grep -q "^ECO: wrote 5_2_late_wires_$$group.tcl" $(LATE_ROUTE_LOG) || exit 1; \
 			$(LATE_ORFS) run RUN_SCRIPT=eco/late_merge.tcl RUN_LOG_NAME_STEM=5_2_late_merge_$$group LATE_CHANGE_GROUP=$$group; \

@@ -265,17 +265,51 @@ dict for {name unused} $crossing {
     [$block findNet $name] clearGuides
 }
 
-# Only the listed nets are routed: every kept net loses its guides too and stands as it is. In the
-# window of the two nets of a corner spacing marker, the router's own checker (drt::check_drc) found
-# 226 markers on the cut copy before any route: 207 of minimum area on M1 pins of cells that the new
-# die's west edge clips, the rest end-of-line and spacing markers on kept wires. With their guides,
-# the router ripped up kept nets to clear them and could not route one of them again (DRT-0255 at the
-# south edge), and a kept guide that the new die clipped to a sliver on its east edge stopped track
-# assignment (DRT-0406). Sign-off's DRC of the whole merged layout judges the result.
+# Kept nets whose guides reach the window's edge lose them too and stand as they are: a kept guide
+# that the new die clipped to a sliver on its edge stopped track assignment (DRT-0406, in the window
+# of the two nets of a corner spacing marker). The other kept nets keep their guides, so the router
+# may move them to make room: with every kept net's guides cleared, the late change's 2,871-net
+# window ended with 48 shorts on M2 between new and kept wires. A kept net without guides that the
+# router rips up beside a marker it cannot clear stops the route (DRT-0255, DRT-1231), and so can a
+# kept net that it moves (DRT-0206); eco/eco.mk answers with another try in which that net stands
+# (below), or with fewer passes. The cut itself leaves such markers: the router's
+# checker (drt::check_drc) found 226 on the marker window's copy before any route, 207 of them of
+# minimum area on M1 pins of cells that the new die's west edge clips, the rest end-of-line and
+# spacing markers on kept wires. Sign-off's DRC of the whole merged layout judges the result.
+set edge_nets 0
 dict for {name unused} $kept {
-    [$block findNet $name] clearGuides
+    if {[dict exists $crossing $name]} {
+        continue
+    }
+    set net [$block findNet $name]
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        if {[$box xMin] <= $x_low || [$box xMax] >= $x_high || [$box yMin] <= $y_low || [$box yMax] >= $y_high} {
+            $net clearGuides
+            incr edge_nets
+            break
+        }
+    }
 }
-puts "ECO: the [dict size $kept] kept nets in the window lose their guides and are not routed"
+
+# Kept nets on which an earlier try of this group stopped (DRT-0206, a pin left unconnected when the
+# router moved the net; DRT-0255, no path), listed by eco/eco.mk, lose their guides as well.
+set frozen_nets 0
+set frozen_file $::env(RESULTS_DIR)/5_2_late_frozen_$group_index.txt
+if {[file exists $frozen_file]} {
+    set file [open $frozen_file]
+    foreach name [split [string trim [read $file]] "\n"] {
+        set net [$block findNet $name]
+        if {$name ne "" && $net ne "NULL" && [dict exists $kept $name] && ![dict exists $crossing $name]} {
+            $net clearGuides
+            incr frozen_nets
+        }
+    }
+    close $file
+}
+puts "ECO: [dict size $crossing] kept nets that leave the window, $edge_nets whose guides reach its edge and\
+    $frozen_nets listed after earlier tries are not routed; the other\
+    [expr {[dict size $kept] - [dict size $crossing] - $edge_nets - $frozen_nets}] may be routed again"
 
 # Clock rules off the kept wires, as in flow/eco_route.tcl
 # The router reads a kept wire of a net with a nondefault rule without its tapering at the pins and
