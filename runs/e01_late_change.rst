@@ -64,3 +64,44 @@ The changed nets were not routed. A route over the whole die needs about 40 GB. 
 gcell grid cut down to a window, routed in groups and the wires copied back, which reproduced 18,452 sampled nets
 exactly) still reached 7.2 GB at 20% of the router's first pass on a 155 x 54 um window on two threads, and was
 stopped. The ECO revision therefore has no routed database, GDS, views or sign-off yet.
+
+On S15's database
+-----------------
+
+``make late-eco`` then ran on S15's database (``ECO_START_DB=build/flow_s14/.../6_final.odb``, ``ECO_WORK=
+build/flow_eco14``), with a design file naming the patched copy of run 11's RTL (commit e6ff558 with the two patches),
+since S15's database predates the kept drain registers. Synthesis, the cone comparison and the edit gave the same
+figures as on run 11 above: 757 cells removed, 1,974 cone cells and 27 scan flops added, 12,834 fill cells taken
+away around them, none of the start's cells resized or moved, 2,921 nets to route, setup +0.18 ps at SS, carry loop
+97.42 ps at SS (128.40 ps before the repair, which held every start cell).
+
+The window route changed between tries; the scripts of the commits named, called by ``make late-eco``:
+
+.. code-block:: text
+
+    try  script                              windows        result
+    1    every kept net without guides,      11, eight of   group 0 (39 nets, 155 x 59 um): 14 minutes, 7.9 GB,
+         passes 0 to 10 (293ee80)            them one long  no marker on its nets; stopped by hand in group 1
+                                             net each       to merge the long nets
+    2    long nets merged, passes 0 to 10    4              group 1 (3 nets) stopped in pass 7 (DRT-1231, a
+         (as in 990a3bc)                                    kept scan enable pin without access point)
+    3    the same, passes 0 to 3, eight      4              groups 0 and 1 routed, no marker on their nets;
+         threads                                            group 2 (2,871 nets, 130 x 64 um, 13.3 GB): 1,424
+                                                            markers after 19.5 minutes, 283 on its nets
+    4    the same, passes 0 to 12 (990a3bc)  group 2 again  1,162 markers, 51 on its nets: 48 shorts on M2
+                                                            between new and kept wires near x 311 to 338 um,
+                                                            y 74 to 76 um, and 3 end-of-line markers
+    5    kept nets inside the window keep    group 2 again  stopped in pass 1 (DRT-0206, checkConnectivity) on
+         their guides (6e43554, and once                    net7358, which leaves the window and whose far
+         before it without the retry)                       pin lies outside it, twice
+
+The router's checker found markers of the cut itself before any route (226 in the corner spacing window, mostly
+minimum area on M1 pins that the new die clips), and in its later passes it rips up nets beside markers it cannot
+clear, kept nets too, with or without guides; that is what stopped tries 2 and 5 and the marker window's first
+tries. With every kept net standing, the late change's dense window was not routed without shorts in 13 passes;
+with kept nets free to move, a net cut by the window's edge was moved and then failed the router's connectivity
+check. The next step to try is to keep the router away from the nets that leave the window, by turning their wires
+into fixed shapes of the copy, while the nets inside it keep their guides. The late change therefore still has no routed
+database, GDS, views or sign-off. In tries 4 and 5 the first two windows were taken as routed by try 3 through
+stamps made by hand, which the make rules would otherwise have routed again.
+

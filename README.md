@@ -56,7 +56,11 @@ runs, both throughput figures at 3.879 and 3.999) and mutants pass there. `make 
 through the patched RTL's synthesis, finds the changed logic cones, puts the patched cones into the database and
 routes the changed nets in windows of the database, group by group (`runs/e01_late_change.rst`). On S15's database
 it removed 757 cells and added 2,003 (27 new scan flops in the nearest chains), with the carry loop at 97.4 ps of
-setup slack at SS; its route is running as this is written, so the ECO revision has no GDS, views or sign-off yet.
+setup slack at SS. Its route is not solved: the windows of 42 nets routed cleanly, but the 2,871-net window around
+the combine ended with 48 shorts between new and kept wires when every kept net stood, and stopped on a net cut by
+the window's edge when kept nets could move. So the ECO revision has no routed database, GDS, views or sign-off
+yet. `make eco-views` and `make eco-signoff` (which `make signoff` calls after the closed block's part) are written
+for it and have not run.
 
 Known weaknesses: placement takes 1 hour 39 minutes to 2 hours 16 minutes (slew and setup repair), the tree 29 to 42
 minutes, global routing 73 to 75 and detailed routing about 3 hours at up to 48 GB, and a whole sign-off about an
