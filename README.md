@@ -139,14 +139,16 @@ and the floorplan check. Single stages are `make synth`, `make floorplan`, `make
 correlate` compares global routing's setup slack with the extracted wires' at the worst endpoints, `make views`
 and `make views-check` write and read back the hand-off views, `make eco-sources` and `make eco-bench` build
 and check the late change's patched copy, and `make late-eco` puts the late change into a closed database
-(`ECO_START_DB`, by default the flow's final database). `make latency` and `make bench` run the
+(`ECO_START_DB`, by default the flow's final database), `make eco-views` and `make eco-signoff` build the ECO
+revision's views and run its sign-off (`signoff/sardonyx_are_eco.toml`), and `make late-eco-hashes` prints the late
+change's stage stamps. `make -n` on these targets runs the recipes that call `make`, so it is no dry run. `make latency` and `make bench` run the
 benches, and `make check-placed` holds the legalized placement to the floorplan plan. A stage is redone when the
 content of its inputs changes.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS, writes the clock tree figures, the layout picture
-and the pin order page, runs the whole `signoff run` and then the own checks (`scripts/own_checks.sh`: scan shift through every
+and the pin order page, builds and reads back the hand-off views, runs the whole `signoff run` and then the own checks (`scripts/own_checks.sh`: scan shift through every
 chain, the four-state reset simulation, the Vt share, the floorplan check on the final layout and the latency
-bench). It takes hours and runs outside CI. Its `signoff run --record` writes `runs/signoff.csv`, which the next
+bench), and then the late change on the closed database with its views and sign-off (`make eco-signoff`). It takes hours and runs outside CI. Its `signoff run --record` writes `runs/signoff.csv`, which the next
 whole run compares against, and `make pictures` writes the pictures in `doc/images/`.
 
 Build products go to `build/`.
