@@ -100,8 +100,25 @@ minimum area on M1 pins that the new die clips), and in its later passes it rips
 clear, kept nets too, with or without guides; that is what stopped tries 2 and 5 and the marker window's first
 tries. With every kept net standing, the late change's dense window was not routed without shorts in 13 passes;
 with kept nets free to move, a net cut by the window's edge was moved and then failed the router's connectivity
-check. The next step to try is to keep the router away from the nets that leave the window, by turning their wires
-into fixed shapes of the copy, while the nets inside it keep their guides. The late change therefore still has no routed
+check.
+
+Three ways of keeping the router off the standing nets (those that leave the window, and those whose guides reach
+its edge) were then tried on the corner spacing window of S13's database, each judged by the router's checker
+(``drt::check_drc``) on a box of the merged whole database against the same box of S14's database, which sign-off
+passed (30 markers of that checker there, none of them found by sign-off):
+
+.. code-block:: text
+
+    standing nets' wires turned into               route in the window         merged database, new markers
+    special wiring of the same regular net         35 markers, then 0          22, shorts of the two new nets
+                                                                               with standing nets: the router
+                                                                               does not see that wiring
+    special wiring, the net made special           58, 3, 3, then 0            none written: the router crashed
+                                                                               writing its access points (SIGSEGV)
+    the same, with the net's pins disconnected     67, 3, 3, then 0; 49 kept   10 corner spacing markers on M3
+                                                   nets moved beside the two
+
+None is clean, so ``eco/late_route.tcl`` stays as in the fifth try. The late change therefore still has no routed
 database, GDS, views or sign-off. In tries 4 and 5 the first two windows were taken as routed by try 3 through
 stamps made by hand, which the make rules would otherwise have routed again.
 
