@@ -47,8 +47,9 @@ clock gates whose port registers arrive early, 30 ps of setup margin at global r
 and its tree with hold at +9.64 ps, 5,373 hold cells and the port registers from -21.2 to +31.0 ps of the mean late
 arrival (run 11: -42.0 to +19.8 ps). Its first global routing stopped with three gcells one track over on M6 above
 peer 4's upper SRAM; with M5 to M7 held back by 0.1 instead of 0.2 (commit d0242c9) it passed with no overflow, setup
-+5.3 ps, hold +14.5 ps and 5,999 hold cells (74.6 minutes). Its detailed routing has not run: it needs about 47 GB,
-the whole machine.
++5.3 ps, hold +14.5 ps and 5,999 hold cells (74.6 minutes). Its detailed routing needs about 47 GB, the whole
+machine; it was started after S15 (46,994 violations after the first pass, run 11: 45,766), and no figure of its
+routed database is in this commit.
 
 The late change (the specification, Late change) is specified, modelled and written as patches in `eco/` that
 `make eco-sources` applies to a copy: the saturating combine's bench passes on the patched RTL (16 of 16 items, 12
