@@ -165,7 +165,8 @@ proc wire_box {wire} {
 # The router writes back the wires of nets whose nondefault rule was taken off for the route (below)
 # without their rule entries and default width flags, though it did not route them: ten clock nets
 # leaving the marker window came back so. This checksum leaves both out, as flow/eco_route.tcl's does,
-# so only a wire whose shapes changed counts as changed.
+# and the wire type of each path too (standing nets' wires are FIXED in the copy), so only a wire
+# whose shapes changed counts as changed.
 proc wire_shape_checksum {wire} {
     set sum 0
     for {set i 0} {$i < [$wire length]} {incr i} {
@@ -176,6 +177,8 @@ proc wire_shape_checksum {wire} {
         }
         if {$base == 4 || $base == 5} {
             set opcode [expr {$opcode & ~0x40}]
+        } elseif {$base <= 2} {
+            set opcode $base
         }
         set sum [expr {($sum * 31 + [$wire getData $i] * 7 + $opcode) & 0x7fffffff}]
     }
@@ -276,6 +279,7 @@ dict for {name unused} $crossing {
 # checker (drt::check_drc) found 226 on the marker window's copy before any route, 207 of them of
 # minimum area on M1 pins of cells that the new die's west edge clips, the rest end-of-line and
 # spacing markers on kept wires. Sign-off's DRC of the whole merged layout judges the result.
+set standing $crossing
 set edge_nets 0
 dict for {name unused} $kept {
     if {[dict exists $crossing $name]} {
@@ -286,6 +290,7 @@ dict for {name unused} $kept {
         set box [$guide getBox]
         if {[$box xMin] <= $x_low || [$box xMax] >= $x_high || [$box yMin] <= $y_low || [$box yMax] >= $y_high} {
             $net clearGuides
+            dict set standing $name 1
             incr edge_nets
             break
         }
@@ -300,8 +305,9 @@ if {[file exists $frozen_file]} {
     set file [open $frozen_file]
     foreach name [split [string trim [read $file]] "\n"] {
         set net [$block findNet $name]
-        if {$name ne "" && $net ne "NULL" && [dict exists $kept $name] && ![dict exists $crossing $name]} {
+        if {$name ne "" && $net ne "NULL" && [dict exists $kept $name] && ![dict exists $standing $name]} {
             $net clearGuides
+            dict set standing $name 1
             incr frozen_nets
         }
     }
@@ -310,6 +316,30 @@ if {[file exists $frozen_file]} {
 puts "ECO: [dict size $crossing] kept nets that leave the window, $edge_nets whose guides reach its edge and\
     $frozen_nets listed after earlier tries are not routed; the other\
     [expr {[dict size $kept] - [dict size $crossing] - $edge_nets - $frozen_nets}] may be routed again"
+
+# Standing nets' wires as fixed wiring
+# The router rips up kept nets beside markers that it cannot clear, with or without guides, and a net
+# that the cut left without its far pins then fails its connectivity check (DRT-0206: net7358, which
+# leaves the late change's 2,871-net window, in that window's second pass). Each standing net's wire
+# is therefore written again in the copy with every path of the FIXED wire type. On the corner
+# spacing window this routed the two nets with no marker left, and the router's checker found the
+# same 30 markers on a box of the merged database as on S14's, which sign-off passed; turning the
+# wires into special wiring instead let the router short the new nets to them or crashed its write
+# of access points (runs/e01_late_change.rst). Only the copy changes; the merge takes no wire of a
+# standing net.
+dict for {name unused} $standing {
+    set net [$block findNet $name]
+    set elements {}
+    foreach element [wire_elements [$net getWire]] {
+        if {[lindex $element 0] eq "path"} {
+            lset element 3 FIXED
+        }
+        lappend elements $element
+    }
+    odb::dbWire_destroy [$net getWire]
+    dict set standing $name [wire_shape_checksum [encode_wire $net $elements]]
+}
+puts "ECO: the wires of the [dict size $standing] standing nets are fixed wiring in the copy"
 
 # Clock rules off the kept wires, as in flow/eco_route.tcl
 # The router reads a kept wire of a net with a nondefault rule without its tapering at the pins and
@@ -358,6 +388,12 @@ set disturbed {}
 foreach net [$block getNets] {
     set name [$net getName]
     set wire [$net getWire]
+    if {[dict exists $standing $name]} {
+        if {$wire eq "NULL" || [wire_shape_checksum $wire] != [dict get $standing $name]} {
+            lappend disturbed $name
+        }
+        continue
+    }
     if {[dict exists $reroute $name]} {
         if {$wire eq "NULL"} {
             error "ECO: net $name was not routed"
@@ -371,7 +407,7 @@ foreach net [$block getNets] {
     }
 }
 if {[llength $disturbed] > 0} {
-    error "ECO: the router changed [llength $disturbed] nets that leave the window: [lrange $disturbed 0 9]"
+    error "ECO: the router changed [llength $disturbed] standing nets: [lrange $disturbed 0 9]"
 }
 
 set file [open $::env(RESULTS_DIR)/5_2_late_wires_$group_index.tcl w]

@@ -118,7 +118,12 @@ passed (30 markers of that checker there, none of them found by sign-off):
     the same, with the net's pins disconnected     67, 3, 3, then 0; 49 kept   10 corner spacing markers on M3
                                                    nets moved beside the two
 
-None is clean, so ``eco/late_route.tcl`` stays as in the fifth try. The late change therefore still has no routed
+A fourth way, each standing net's wire written again in the copy with every path of the FIXED wire type, routed
+the two nets with 52 markers after the first pass and none after the second, moved no kept net, and left the
+router's checker with the same 30 markers on the merged box as S14's database; ``eco/late_route.tcl`` now does so,
+and checks after the route that no standing net's shapes changed. Whether the router also leaves FIXED wires alone
+beside markers it cannot clear, which stopped the fifth try, has not been tried on the late change's 2,871-net
+window. The late change therefore still has no routed
 database, GDS, views or sign-off. In tries 4 and 5 the first two windows were taken as routed by try 3 through
 stamps made by hand, which the make rules would otherwise have routed again.
 
