@@ -68,8 +68,8 @@ Known weaknesses: placement takes 1 hour 39 minutes to 2 hours 16 minutes (slew 
 minutes, global routing 73 to 75 and detailed routing about 3 hours at up to 48 GB, and a whole sign-off about an
 hour at up to 20 GB, so `make signoff` is far from the 6 hours that it must fit in. The detailed router's memory
 follows the die rather than the thread count or the work: 17.3 GB at 10% of the first pass on twelve threads with
-every net to route, 20.6 GB at the same point on eight threads with two nets, and about 0.8 GB for each 1,000 um2 of
-a window. The cell count is about two and a half times the requirement's estimate of 50,000 (the specification,
+every net to route, 20.6 GB at the same point on eight threads with two nets; in a window of the database cut down
+to 8,300 to 9,100 um2 it took 7.9 to 13.3 GB. The cell count is about two and a half times the requirement's estimate of 50,000 (the specification,
 Size): 109,359 synthesized, 121,586 placed in S15's database, against the locked planned size of 100,000 for
 synthesized cells (at most 1.5 times). Sign-off counts each SRAM's Liberty power and the 3 mW of the locked limits,
 about 6 mW each, against the requirement's 3 mW. The throughput figures meet the locked goals of 3.8 and 3.95
