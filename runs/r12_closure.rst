@@ -90,3 +90,23 @@ The repair stopped short of its 30 ps margin (RSZ-0062) at +5.3 ps, so by run 11
 to 40 ps below global routing's, 28 ps or more for one endpoint in twenty) some endpoints will need the flavor ECO
 after detailed routing, as in run 11.
 
+Detailed routing and the flavor ECO
+-----------------------------------
+
+Detailed routing (``make route``, twelve threads, the machine otherwise nearly idle, with small trials of the
+window route beside it) took 2 hours 11.6 minutes at 48.9 GB resident (the router's own peak 47.7 GB, about 10 GB of
+it in swap at times) and ended with no violation:
+
+.. code-block:: text
+
+    pass      0       1      2      3    4   5   6   7   8
+    markers   46,994  4,867  3,246  81   8   14  1   1   0
+
+The flavor ECO (``make eco``, 6.7 minutes at 3.9 GB) started from setup -0.107 ps on one endpoint at SS in the
+flow's mode, hold -7.95 ps on 6 endpoints of that mode (whose port paths are held 25 ps beyond the interface), and
+no port register beyond 44 ps of the mean arrival. It swapped one cell for setup, 330 launching registers of scan
+hops and 9 slew drivers, took back its other hold pass (which would have left a setup miss), and ended at setup
++0.209 ps with hold unchanged, 9,443 of 120,889 cells SL (7.81%). So global routing's 30 ps margin left the routed
+database within 0.11 ps of meeting setup before any ECO (run 11: -20.26 ps). ``make gds`` followed; its sign-off
+(S16) had not ended when this was written.
+

@@ -157,12 +157,12 @@ the clock tree exists. Area is standard-cell area without the macros.
    * - 12
      - b47f007 (drain registers kept apart, chain ends within 10 ps, buffer after early clock gates, setup margin 30 ps at global routing); global routing again at d0242c9 (M5 to M7 held back by 0.1)
      - placement and tree; global routing stopped (GRT-0116) with three gcells one track over after its slew repair, over peer 4's upper SRAM; resumed from the tree with M5 to M7 at 0.1, it passed
-     - -10.60 placed (TNS -97.44); 0 at the tree (20 ps margin); +5.30 at global routing (30 ps margin not reached)
+     - -10.60 placed (TNS -97.44); 0 at the tree (20 ps margin); +5.30 at global routing (30 ps margin not reached); -0.107 routed (1 endpoint), +0.209 after the flavor ECO
      - -97.44 placed
      - +9.64 at the tree; +14.48 at global routing
      - first try: 0 at the first route (27.23% used), 3 gcells one track over after the slew repair; second: 0 at every route (24.36% used)
-     - detailed routing started
-     - 109,108 placed; 120,940 at global routing
+     - 0 after pass 8 (46,994 after pass 0), 2 h 11.6 min at 48.9 GB
+     - 109,108 placed; 120,940 at global routing; 120,889 after the ECO
      - 19,769 placed
      - 5,373 at the tree (logic 2,025, register 301, scan input 2,457, SRAM 590); 5,999 at global routing
      - synthesis 4 min, floorplan 2 min, placement 2 h 16 min (1.6 GB), tree 41.6 min (3.8 GB), on ten threads beside sign-off runs; global routing 74.6 min (5.9 GB)

@@ -48,8 +48,9 @@ and its tree with hold at +9.64 ps, 5,373 hold cells and the port registers from
 arrival (run 11: -42.0 to +19.8 ps). Its first global routing stopped with three gcells one track over on M6 above
 peer 4's upper SRAM; with M5 to M7 held back by 0.1 instead of 0.2 (commit d0242c9) it passed with no overflow, setup
 +5.3 ps, hold +14.5 ps and 5,999 hold cells (74.6 minutes). Its detailed routing needs about 47 GB, the whole
-machine; it was started after S15 (46,994 violations after the first pass, run 11: 45,766), and no figure of its
-routed database is in this commit.
+machine; run after S15, it ended with no violation in 2 hours 12 minutes at 48.9 GB, at setup -0.107 ps on one
+endpoint at SS before any ECO (run 11: -20.26 ps), and the flavor ECO took it to +0.209 ps. Its sign-off (S16) had
+not ended when this was written.
 
 The late change (the specification, Late change) is specified, modelled and written as patches in `eco/` that
 `make eco-sources` applies to a copy: the saturating combine's bench passes on the patched RTL (16 of 16 items, 12
