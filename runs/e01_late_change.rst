@@ -121,9 +121,12 @@ passed (30 markers of that checker there, none of them found by sign-off):
 A fourth way, each standing net's wire written again in the copy with every path of the FIXED wire type, routed
 the two nets with 52 markers after the first pass and none after the second, moved no kept net, and left the
 router's checker with the same 30 markers on the merged box as S14's database; ``eco/late_route.tcl`` now does so,
-and checks after the route that no standing net's shapes changed. Whether the router also leaves FIXED wires alone
-beside markers it cannot clear, which stopped the fifth try, has not been tried on the late change's 2,871-net
-window. The late change therefore still has no routed
+and checks after the route that no standing net's shapes changed. On the late change's 2,871-net window (groups 0
+and 1 taken as routed by try 3, through stamps made by hand) it did not help: with 4,984 standing nets as fixed
+wiring, the route stopped again after its first pass (4,674 markers) on net7358 (DRT-0206, one pin not visited),
+and again with that net listed. net7358 runs from a buffer inside the window to a pin outside it, and its wire
+reaches past the copy's die; the router checks its connectivity although it is fixed wiring. The late change
+therefore still has no routed
 database, GDS, views or sign-off. In tries 4 and 5 the first two windows were taken as routed by try 3 through
 stamps made by hand, which the make rules would otherwise have routed again.
 

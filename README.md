@@ -61,8 +61,8 @@ it removed 757 cells and added 2,003 (27 new scan flops in the nearest chains), 
 setup slack at SS. Its route is not solved: the windows of 42 nets routed cleanly, but the 2,871-net window around
 the combine ended with 48 shorts between new and kept wires when every kept net stood, and stopped on a net cut by
 the window's edge when kept nets could move. The window route now keeps such nets' wires as fixed wiring in the
-window's copy, which routed the two-net window of the corner spacing marker cleanly; it has not yet run on the
-dense window. So the ECO revision has no routed database, GDS, views or sign-off yet. `make eco-views` and `make eco-signoff` (which `make signoff` calls after the closed block's part) are written
+window's copy, which routed the two-net window of the corner spacing marker cleanly, but the dense window stopped
+again on the same net (DRT-0206). So the ECO revision has no routed database, GDS, views or sign-off yet. `make eco-views` and `make eco-signoff` (which `make signoff` calls after the closed block's part) are written
 for it and have not run.
 
 Known weaknesses: placement takes 1 hour 39 minutes to 2 hours 16 minutes (slew and setup repair), the tree 29 to 42
