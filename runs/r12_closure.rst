@@ -107,6 +107,18 @@ flow's mode, hold -7.95 ps on 6 endpoints of that mode (whose port paths are hel
 no port register beyond 44 ps of the mean arrival. It swapped one cell for setup, 330 launching registers of scan
 hops and 9 slew drivers, took back its other hold pass (which would have left a setup miss), and ended at setup
 +0.209 ps with hold unchanged, 9,443 of 120,889 cells SL (7.81%). So global routing's 30 ps margin left the routed
-database within 0.11 ps of meeting setup before any ECO (run 11: -20.26 ps). ``make gds`` followed; its sign-off
-(S16) had not ended when this was written.
+database within 0.11 ps of meeting setup before any ECO (run 11: -20.26 ps). ``make gds`` followed, and sign-off S16
+(``signoff run signoff/sardonyx_are.toml -D flow=flow --record``, 50 minutes) on it:
+
+.. code-block:: text
+
+    SIGNOFF FAIL sardonyx_are (not signed off): 27 passed; failed: clocks
+    fail slew/func/TT: 60.588 ps (at most 60), u_run_writer.leaf_write_data[566]$_DFF_P_/CLK; 1 of 29200 pins over
+    (the same in shift)
+    setup +0.209 ps at SS; hold +8.544 ps SS, +5.253 ps TT, +1.825 ps FF; port skew 27.1 ps
+    routing, DRC, LVS, IR 1.24%, equivalence, gate-level simulation, mutants pass; 120,940 placed cells,
+    wire 1,356,885 um, 174.3 mW
+
+The flavor ECO's slew pass looks at data pins at SS only; a clock pin at TT just over 60 ps is its next case. The
+run table keeps S15's figures (``runs/signoff.csv``).
 

@@ -273,6 +273,12 @@ Bench and sign-off runs on the RTL:
      - PASS, 28 passed; setup +0.181 ps and hold +1.049 ps at SS, hold +1.537 ps at FF, port skew 43.3 ps, slew 298.5 ps, clock slew 53.2 ps, IR 0.91%, power 174.8 mW, DRC, LVS, equivalence, gate-level simulation and mutants (27 of 30, 19 of 20) pass
      - 3.879
      - 3.999
+   * - S16
+     - 9c80fce's tree, run 12 through make route, make eco and make gds
+     - whole sign-off, both modes, every corner
+     - FAIL, 27 passed; one clock pin at 60.588 ps slew at TT (at most 60); setup +0.209 ps, hold +8.544 ps SS and +1.825 ps FF, port skew 27.1 ps, routing, DRC, LVS, IR 1.24% pass
+     - 3.879
+     - 3.999
 
 Records: ``r01_first_synthesis.rst`` (run 1), ``r02_first_placement.rst`` (runs 2 and 3), ``r04_first_tree.rst``
 (run 4), ``r08_first_detailed_route.rst`` (runs 8 and 9, sign-off runs S8 and S9), ``r05_tree_to_gds.rst`` (run 5 and sign-off runs S5a and S5b), ``o01_own_checks.rst`` (own checks on bad inputs),

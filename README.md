@@ -40,6 +40,7 @@ each group of eight entry bits and keep the original registers apart from the co
 | S13 | run 11, ECO of commit 40327d1 | OPEN, 27 passed | one M4 corner spacing marker (pending) |
 | S14 | S13's database with the marker's two nets routed again in a window (commit 293ee80) | FAIL, 27 passed | none: routing failed only on the stale pending row |
 | S15 | S14's database, pending row taken out | **PASS, 28 passed** | none |
+| S16 | run 12 through `make route`, `make eco` and `make gds` (commit 9c80fce's tree) | FAIL, 27 passed | one clock pin at 60.588 ps slew at TT (at most 60) |
 
 Run 12 (RTL with the drain registers kept apart, chain ends within 10 ps of the mean clock arrival, a buffer after
 clock gates whose port registers arrive early, 30 ps of setup margin at global routing from the correlation of run
@@ -50,7 +51,9 @@ peer 4's upper SRAM; with M5 to M7 held back by 0.1 instead of 0.2 (commit d0242
 +5.3 ps, hold +14.5 ps and 5,999 hold cells (74.6 minutes). Its detailed routing needs about 47 GB, the whole
 machine; run after S15, it ended with no violation in 2 hours 12 minutes at 48.9 GB, at setup -0.107 ps on one
 endpoint at SS before any ECO (run 11: -20.26 ps), and the flavor ECO took it to +0.209 ps. Its sign-off (S16) had
-not ended when this was written.
+ended `SIGNOFF FAIL` with 27 checks passed and one clock pin over the clock slew limit at TT (60.588 ps against
+60, `u_run_writer.leaf_write_data[566]`, 1 of 29,200 pins); setup +0.209 ps, hold +8.5, +5.3 and +1.8 ps at SS, TT
+and FF, port skew 27.1 ps, DRC, LVS, routing and IR (1.24%) pass there (`runs/r12_closure.rst`).
 
 The late change (the specification, Late change) is specified, modelled and written as patches in `eco/` that
 `make eco-sources` applies to a copy: the saturating combine's bench passes on the patched RTL (16 of 16 items, 12
