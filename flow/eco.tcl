@@ -15,8 +15,9 @@
 # pass that leaves the other check with more endpoints under zero or a worse worst slack is taken back.
 # Registers keep their flavor, except the launching register of a hold path that has no other cell to
 # slow (a scan hop from one register's output to the next one's scan input). Clock tree cells keep
-# theirs, except the buffers that a first pass swaps to bring port registers nearer the mean clock
-# arrival. Last, each driver of a pin over the slew limit less ECO_SLEW_MARGIN_PS at the slow corner goes
+# theirs, except the buffers that a first pass swaps one flavor faster where a register clock pin is over
+# ECO_CLOCK_SLEW_PS at the slow corner, and those that the next pass swaps to bring port registers
+# nearer the mean clock arrival. Last, each driver of a pin over the slew limit less ECO_SLEW_MARGIN_PS at the slow corner goes
 # one flavor faster, with the same hold guard. The log gives slack before and after.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -39,6 +40,7 @@ set max_passes [eco_setting ECO_PASSES 12]
 set register_setup_guard [eco_setting ECO_REGISTER_SETUP_GUARD_PS 20]
 set slew_limit [eco_setting ECO_SLEW_LIMIT_PS 320]
 set slew_margin [eco_setting ECO_SLEW_MARGIN_PS 20]
+set clock_slew_limit [eco_setting ECO_CLOCK_SLEW_PS 60]
 
 # Parasitics of the routed wires, extracted in a session of its own (flow/eco_extract.tcl): this
 # session writes the database, and extraction would drop the router's patch wires from it.
@@ -352,6 +354,69 @@ proc eco_slew_pass {} {
     return $moved
 }
 
+# Register clock pins over the clock slew limit
+# Sign-off holds the slew at register clock pins to 60 ps at TT, and this session times the slow
+# corner, where the same pins read about 7% higher (run 12's routed database: 64.98 ps at SS, 60.59
+# ps at TT on u_run_writer.leaf_write_data[566], a register that the tree hung on a branch net of
+# eleven leaf buffers, 42 um from its driver). ECO_CLOCK_SLEW_PS at the slow corner thus leaves about
+# 4 ps at TT. The clock buffer that drives such a pin goes one flavor faster: on that pin BUFx12f L to
+# SL read 59.35 ps at TT with sign-off's parasitics. The pass runs first and unguarded, since its
+# buffers also move the clock of the registers below them and the setup and hold passes after it
+# mend what that costs; the log gives the slack after it.
+proc eco_find_inst {name} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$::block findInst [string map {[ {\[} ] {\]}} $name]]
+    }
+    if {$inst eq "NULL"} {
+        error "ECO: no instance $name in the database"
+    }
+    return $inst
+}
+
+proc eco_clock_slew_pass {} {
+    set corner [lindex $::env(CORNERS) 0]
+    set over 0
+    set moved 0
+    set touched [dict create]
+    foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
+        set cell [get_cells -of_objects $pin]
+        if {[[[eco_find_inst [get_full_name $cell]] getMaster] isBlock]} {
+            continue
+        }
+        set slew [get_property $pin slew_max_rise]
+        set fall [get_property $pin slew_max_fall]
+        if {![string is double -strict $slew] || ![string is double -strict $fall]} {
+            error "ECO clock slew pass: no slew at [get_full_name $pin]"
+        }
+        set slew [expr {max($slew, $fall)}]
+        if {$slew <= $::clock_slew_limit} {
+            continue
+        }
+        incr over
+        set driver NULL
+        foreach driver_pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+            set driver [eco_find_inst [get_full_name [get_cells -of_objects $driver_pin]]]
+        }
+        if {$driver eq "NULL" || [dict exists $touched [$driver getName]] || \
+                ![string match BUF* [[$driver getMaster] getName]]} {
+            continue
+        }
+        set other [eco_neighbor_master $driver faster]
+        if {$other eq "NULL"} {
+            continue
+        }
+        puts [format "ECO clock slew: %s at %.2f ps at %s, clock buffer %s %s to %s" [get_full_name $pin] $slew \
+            $corner [$driver getName] [[$driver getMaster] getName] [$other getName]]
+        dict set touched [$driver getName] 1
+        eco_swap $driver $other
+        incr moved
+    }
+    puts "ECO clock slew pass: $over register clock pins over $::clock_slew_limit ps at $corner,\
+        $moved clock buffers one flavor faster"
+    return $moved
+}
+
 # Port registers to the mean clock arrival
 # A port register whose late arrival lies more than ECO_PORT_SKEW_PS from the mean register arrival
 # gets the buffer that drives its clock one flavor faster if it is late, or slower if it is early.
@@ -403,6 +468,8 @@ proc eco_port_skew_pass {} {
 eco_report "before repair"
 array set ::eco_swaps {}
 set ::eco_register_swaps 0
+eco_clock_slew_pass
+eco_report "after the clock slew pass"
 eco_guarded eco_port_skew_pass {max min}
 for {set pass 1} {$pass <= $max_passes} {incr pass} {
     set moved [eco_guarded eco_setup_pass min]
