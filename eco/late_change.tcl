@@ -565,15 +565,29 @@ foreach register $late_change_registers {
     lassign $register name master_name root connections
     set inst [find_inst $name]
     lassign [$inst getLocation] x y
+    # The 400 nearest registers first; then all of them, nearest first: on run 12's database the
+    # 400 registers nearest the new ERRORS bit were all behind clock gates or on mgmt_clk.
     set neighbor NULL
-    foreach other_name [registers_near $x $y 400] {
-        if {$other_name eq $name || [dict exists $new_names $other_name]} {
-            continue
+    foreach count {400 1000000} {
+        foreach other_name [registers_near $x $y $count] {
+            if {$other_name eq $name || [dict exists $new_names $other_name]} {
+                continue
+            }
+            set other [find_inst $other_name]
+            if {[clock_root $other] eq $root && [$other findITerm SE] ne "NULL"} {
+                set neighbor $other
+                break
+            }
         }
-        set other [find_inst $other_name]
-        if {[clock_root $other] eq $root && [$other findITerm SE] ne "NULL"} {
-            set neighbor $other
+        if {$neighbor ne "NULL"} {
             break
+        }
+    }
+    if {$neighbor ne "NULL"} {
+        lassign [$neighbor getLocation] neighbor_x neighbor_y
+        if {abs($neighbor_x - $x) + abs($neighbor_y - $y) > 20 * [$block getDbUnitsPerMicron]} {
+            puts [format "ECO: %s is %.1f um from the nearest register on %s" $name \
+                [expr {(abs($neighbor_x - $x) + abs($neighbor_y - $y)) / double([$block getDbUnitsPerMicron])}] $root]
         }
     }
     if {$neighbor eq "NULL"} {

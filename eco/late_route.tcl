@@ -239,11 +239,34 @@ puts "ECO: window keeps [dict size $kept] routed nets ([dict size $crossing] lea
 set grid [$block getGCellGrid]
 set step_x [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
 set step_y [expr {[lindex [$grid getGridY] 1] - [lindex [$grid getGridY] 0]}]
+# The die also takes in the whole of every cell kept because it overlaps the window: a cell that
+# the die clipped left the pins beyond the edge unreachable, and a standing net ending on such a pin
+# failed the router's connectivity check though its wiring was fixed (DRT-0206 on net7358 in the
+# late change's 2,871-net window: driver inside, far pin at x 368.334 um on a cell across the
+# die's edge at 368.22 um). Cells in the widened ring that do not overlap the window stay taken away,
+# and an SRAM macro is still cut at the edge.
 set die [$block getDieArea]
-set x_low [expr {max([$die xMin], $window_x_min / $step_x * $step_x)}]
-set y_low [expr {max([$die yMin], $window_y_min / $step_y * $step_y)}]
-set x_high [expr {min([$die xMax], ($window_x_max + $step_x - 1) / $step_x * $step_x)}]
-set y_high [expr {min([$die yMax], ($window_y_max + $step_y - 1) / $step_y * $step_y)}]
+set cells_x_min $window_x_min
+set cells_y_min $window_y_min
+set cells_x_max $window_x_max
+set cells_y_max $window_y_max
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set cells_x_min [expr {min($cells_x_min, [$box xMin])}]
+    set cells_y_min [expr {min($cells_y_min, [$box yMin])}]
+    set cells_x_max [expr {max($cells_x_max, [$box xMax])}]
+    set cells_y_max [expr {max($cells_y_max, [$box yMax])}]
+}
+set x_low [expr {max([$die xMin], $cells_x_min / $step_x * $step_x)}]
+set y_low [expr {max([$die yMin], $cells_y_min / $step_y * $step_y)}]
+set x_high [expr {min([$die xMax], ($cells_x_max + $step_x - 1) / $step_x * $step_x)}]
+set y_high [expr {min([$die yMax], ($cells_y_max + $step_y - 1) / $step_y * $step_y)}]
+puts [format "ECO: copy's die (%.2f %.2f) to (%.2f %.2f) um, holding every kept cell whole" \
+    [expr {$x_low / double($dbu)}] [expr {$y_low / double($dbu)}] [expr {$x_high / double($dbu)}] \
+    [expr {$y_high / double($dbu)}]]
 $block setDieArea [odb::new_Rect $x_low $y_low $x_high $y_high]
 $block setCoreArea [odb::new_Rect $x_low $y_low $x_high $y_high]
 $grid resetGrid
