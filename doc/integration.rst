@@ -2,8 +2,9 @@ Integration notes
 =================
 
 These notes are for the SmartNIC top. The outline and the pin order are fixed since RTL freeze, and the figures
-below come from the sign-off run that each names. Sign-off S15 (run 11's routed layout with its ECO, see the README)
-passed; the layout that release 1.0 hands off may still come from a later run, whose figures then replace these.
+below come from the sign-off run that each names. Sign-off S17 (run 12's routed layout with its flavor ECO, every
+stage run through ``make``, see the README) passed; the layout that release 1.0 hands off may still come from a later
+run, whose figures then replace these.
 
 Clocks and budgets
 ------------------
@@ -11,7 +12,7 @@ Clocks and budgets
 The port budgets of the Sardonyx-ARE interface document (375 ps for ingress and credits, 420 ps for egress, 2.0 ns
 for the register port, 30% of the period for scan) count from the mean clock arrival over the block's registers of
 each clock, midway between early and late. The top must balance the neighbors' registers to that arrival. Sign-off
-S15 (run 11's routed layout with its ECO) measured these means from the clock pins:
+S17 (run 12's routed layout with its flavor ECO) measured these means from the clock pins:
 
 .. list-table::
    :header-rows: 1
@@ -21,13 +22,13 @@ S15 (run 11's routed layout with its ECO) measured these means from the clock pi
      - TT
      - FF
    * - ``clk`` (1.0625 GHz)
-     - 535.6 ps
-     - 416.3 ps
-     - 351.6 ps
+     - 599.6 ps
+     - 458.4 ps
+     - 379.0 ps
    * - ``mgmt_clk`` (250 MHz)
-     - 111.5 ps
-     - 81.0 ps
-     - 64.5 ps
+     - 111.7 ps
+     - 81.1 ps
+     - 64.6 ps
 
 The block's port registers lie within 5% of the period of that mean at every corner (sign-off's port skew check,
 47.06 ps for ``clk``). ``clk`` and ``mgmt_clk`` are asynchronous, and the block needs no relation between them.
@@ -44,14 +45,14 @@ Supplies and power
 ------------------
 
 ``VDD`` and ``VSS`` reach the block on M9 only, as the pin shapes of the block's grid (234 for ``VDD`` and 237 for
-``VSS`` in sign-off S13, whose grid S15 shares), which the top's grid lands on directly. Signal pins sit on M5 and M7.
-Sign-off S15 counted 174.8 mW on the workload run at TT in functional mode, SRAMs included, with a static drop of
-0.91% at worst from those pins, against 3% allowed.
+``VSS`` in sign-off S17), which the top's grid lands on directly. Signal pins sit on M5 and M7. Sign-off S17 counted
+174.3 mW on the workload run at TT in functional mode, SRAMs included, with a static drop of 1.24% at worst from those
+pins, against 3% allowed.
 
 Scan
 ----
 
-The block has 16 chains of mux-scan flops. Chains 0 to 14 run on ``clk``, 1,933 or 1,934 registers each, from
+The block has 16 chains of mux-scan flops. Chains 0 to 14 run on ``clk``, 1,931 to 1,939 registers each in run 12, from
 ``scan_in[n]`` to ``scan_out[n]``, and chain 15 runs on ``mgmt_clk`` with 125 registers. ``scan_en`` selects shift for
 all chains and is held low in functional operation. The reset synchronizers' flops have asynchronous resets and no
 scan twin, so they are not on any chain. Shift is timed at 10 ns on both clocks (the ``shift`` mode), and each chain's

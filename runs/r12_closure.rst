@@ -119,6 +119,38 @@ database within 0.11 ps of meeting setup before any ECO (run 11: -20.26 ps). ``m
     routing, DRC, LVS, IR 1.24%, equivalence, gate-level simulation, mutants pass; 120,940 placed cells,
     wire 1,356,885 um, 174.3 mW
 
-The flavor ECO's slew pass looks at data pins at SS only; a clock pin at TT just over 60 ps is its next case. The
-run table keeps S15's figures (``runs/signoff.csv``).
+The flavor ECO's slew pass looked at data pins at SS only. The pin's register hangs on a branch net of eleven leaf
+buffers (``clknet_4_1__leaf_clock_tap_net_3_regs``, 82 um of wire), 42 um from the BUFx12f (L) that drives it; every
+other register clock pin read under 35 ps. Timed alone with sign-off's parasitics of S16, the pin read 64.98 ps at SS
+and 60.59 ps at TT, and with the driver's master replaced (same session, one corner loaded):
+
+.. code-block:: text
+
+    driver             SS (ps)   TT (ps)   same footprint
+    BUFx12f_L (as is)  64.98     60.59     -
+    BUFx12f_R          69.74     62.84     yes
+    BUFx12f_SL         62.33     59.35     yes
+    BUFx16f_L          61.76     58.60     no
+    BUFx24_SL          58.37     56.88     no
+
+So the flavor ECO (``flow/eco.tcl``, commit abd1705) got a clock slew pass ahead of its other passes: each register
+clock pin over ``ECO_CLOCK_SLEW_PS`` (60 ps) at the slow corner gets its clock buffer one flavor faster. It runs
+unguarded, since the buffer also moves the clock of the registers below it and the setup and hold passes after it
+mend what that costs. ``make eco`` (only its stage was redone, its hash having changed) swapped that one buffer; setup
+stayed at +0.209 ps and the flow's hold figure at -7.95 ps, 9 slew drivers and 330 scan-hop registers as before.
+``make gds`` followed (8 minutes), then sign-off S17 (``signoff run signoff/sardonyx_are.toml -D flow=flow --record``,
+42.6 minutes at 16.6 GB resident) and the own checks:
+
+.. code-block:: text
+
+    SIGNOFF PASS sardonyx_are: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    pass slew/func/TT: 59.35 ps (at most 60), u_run_writer.leaf_write_data[566]$_DFF_P_/CLK; 0 of 29200 pins over
+    setup +0.209 ps SS, +170.774 ps TT, +233.575 ps FF (func); hold +8.544 ps SS, +5.253 ps TT, +1.825 ps FF
+    port skew 27.1 ps at SS (0 of 601), data slew 299.7 ps at SS, IR 1.24%, 174.3 mW, 120,940 placed cells,
+    wire 1,356,885 um, 0 DRC markers judged, LVS and routing clean
+    OWN CHECKS PASS (SLVT 7.81% of 120,940 cells)
+
+The run table (``runs/signoff.csv``) now holds S17's figures. Every stage of run 12 was built by ``make`` from a clean
+build folder, but over three sessions and far beyond 6 hours, so this is not the one ``make signoff`` that the
+closure asks for.
 

@@ -279,6 +279,12 @@ Bench and sign-off runs on the RTL:
      - FAIL, 27 passed; one clock pin at 60.588 ps slew at TT (at most 60); setup +0.209 ps, hold +8.544 ps SS and +1.825 ps FF, port skew 27.1 ps, routing, DRC, LVS, IR 1.24% pass
      - 3.879
      - 3.999
+   * - S17
+     - abd1705, run 12 with make eco and make gds again (the flavor ECO's clock slew pass)
+     - whole sign-off, both modes, every corner, --record
+     - PASS, 28 passed; clock slew 59.35 ps at TT; setup +0.209 ps at SS, +170.8 ps TT, +233.6 ps FF; hold +8.544 ps SS, +5.253 ps TT, +1.825 ps FF; port skew 27.1 ps, slew 299.7 ps, IR 1.24%, power 174.3 mW, DRC, LVS, routing, equivalence, gate-level simulation and mutants (27 of 30, 19 of 20) pass; 43 minutes at 16.6 GB
+     - 3.879
+     - 3.999
 
 Records: ``r01_first_synthesis.rst`` (run 1), ``r02_first_placement.rst`` (runs 2 and 3), ``r04_first_tree.rst``
 (run 4), ``r08_first_detailed_route.rst`` (runs 8 and 9, sign-off runs S8 and S9), ``r05_tree_to_gds.rst`` (run 5 and sign-off runs S5a and S5b), ``o01_own_checks.rst`` (own checks on bad inputs),

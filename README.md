@@ -7,28 +7,28 @@ indices and sends the summed list out on a 256-bit valid/ready stream, one 256-i
 sparse. It is one flat ASAP7 block with 18 `fakeram7_64x256` macros, closed with OpenROAD-flow-scripts at 1.0625 GHz
 (941.18 ps).
 
-![Routed layout of run 11](doc/images/layout.png)
+![Routed layout of run 12](doc/images/layout.png)
 
-Run 11 after detailed routing, the flavor ECO, the marker nets' window route and fill, as signed off in S15 (supply
-nets hidden; `make pictures`). Routing congestion of run 11 at global routing (no overflow at the first route; darker
-is fuller, the center column over the formatter channel, the leaf SRAM channels and the north band are the fullest):
+Run 12 after detailed routing, the flavor ECO and fill, as signed off in S17 (supply nets hidden; `make pictures`).
+Routing congestion of run 12 at global routing (no overflow; darker is fuller):
 
 ![Congestion at global routing](doc/images/congestion.png)
 
 ## Status
 
-**Closed block: `SIGNOFF PASS` in sign-off S15** (`signoff run signoff/sardonyx_are.toml -D flow=flow_s14 --record`,
-both modes, every corner, 28 checks passed, nothing pending). It ran on run 11's routed database (RTL of commit
-e6ff558, the flow of commit af0faf6) with the flavor ECO of commit 40327d1 and the two nets of S13's corner spacing
-marker routed again in a window by the window route of commit 293ee80, all called stage by stage outside `make`
-(`runs/r11_closure.rst`). The own checks pass on that database, and its hand-off views were built from it and read
-back (18 of 18 items).
+**Closed block: `SIGNOFF PASS` in sign-off S17** (`signoff run signoff/sardonyx_are.toml -D flow=flow --record`,
+both modes, every corner, 28 checks passed, nothing pending). It ran on run 12, whose every stage, synthesis to GDS,
+`make` built from a clean build folder (RTL and flow of commit b47f007, global routing's layer adjustment of commit
+d0242c9, the flavor ECO of commit abd1705 with its clock slew pass), over three sessions with the stages resumed from
+their stamps (`runs/r12_closure.rst`). The own checks pass on that database (`OWN CHECKS PASS`), `make clock-report
+pictures pin-order-check` ran on it, and the figures below name S17 unless they say otherwise. S15 (run 11, stages
+after detailed routing called by hand) had passed before it.
 
-Release 1.0 is not declared. S15 does not come from one `make signoff` on a clean checkout, which the closure still
-needs: run 11 predates the leaf readers' kept drain registers (design review F5), the flow's stages after detailed
-routing were called by hand, and the marker's nets were routed by hand. A whole flow run at today's settings takes
-far more than the 6 hours allowed (below). The RTL was frozen at commit b2c74c1 with the outline (593.622 x 149.310
-um, `die_area_um2` 88,633.7, held by the locked limits) and the pin order (`doc/pin_order.rst`); two later RTL
+Release 1.0 is not declared. S17 does not come from one `make signoff` on a clean checkout within 6 hours: the run
+took about nine hours of stages (placement about 2 hours, tree 35 minutes, global routing 75 minutes, detailed
+routing 2 hours 12 minutes at 48.9 GB, above the 40 GiB allowed for a step) and sign-off another 43 minutes, and the
+late change (below) has no signed-off database yet. The RTL was frozen at commit b2c74c1 with the outline (593.622 x
+149.310 um, `die_area_um2` 88,633.7, held by the locked limits) and the pin order (`doc/pin_order.rst`); two later RTL
 changes, each with its reason in the design review (F5), give each leaf reader one copy of its drain selects for
 each group of eight entry bits and keep the original registers apart from the copies.
 
@@ -41,6 +41,7 @@ each group of eight entry bits and keep the original registers apart from the co
 | S14 | S13's database with the marker's two nets routed again in a window (commit 293ee80) | FAIL, 27 passed | none: routing failed only on the stale pending row |
 | S15 | S14's database, pending row taken out | **PASS, 28 passed** | none |
 | S16 | run 12 through `make route`, `make eco` and `make gds` (commit 9c80fce's tree) | FAIL, 27 passed | one clock pin at 60.588 ps slew at TT (at most 60) |
+| S17 | run 12, `make eco` and `make gds` again with the clock slew pass (commit abd1705) | **PASS, 28 passed** | none |
 
 Run 12 (RTL with the drain registers kept apart, chain ends within 10 ps of the mean clock arrival, a buffer after
 clock gates whose port registers arrive early, 30 ps of setup margin at global routing from the correlation of run
@@ -50,10 +51,12 @@ arrival (run 11: -42.0 to +19.8 ps). Its first global routing stopped with three
 peer 4's upper SRAM; with M5 to M7 held back by 0.1 instead of 0.2 (commit d0242c9) it passed with no overflow, setup
 +5.3 ps, hold +14.5 ps and 5,999 hold cells (74.6 minutes). Its detailed routing needs about 47 GB, the whole
 machine; run after S15, it ended with no violation in 2 hours 12 minutes at 48.9 GB, at setup -0.107 ps on one
-endpoint at SS before any ECO (run 11: -20.26 ps), and the flavor ECO took it to +0.209 ps. Its sign-off (S16) had
-ended `SIGNOFF FAIL` with 27 checks passed and one clock pin over the clock slew limit at TT (60.588 ps against
-60, `u_run_writer.leaf_write_data[566]`, 1 of 29,200 pins); setup +0.209 ps, hold +8.5, +5.3 and +1.8 ps at SS, TT
-and FF, port skew 27.1 ps, DRC, LVS, routing and IR (1.24%) pass there (`runs/r12_closure.rst`).
+endpoint at SS before any ECO (run 11: -20.26 ps), and the flavor ECO took it to +0.209 ps. Its first sign-off (S16)
+failed only on one register clock pin at 60.588 ps of slew at TT (limit 60, `u_run_writer.leaf_write_data[566]`, which
+the tree hung on a branch net of eleven leaf buffers, 42 um from its BUFx12f). The flavor ECO's new clock slew pass
+(commit abd1705) swaps such a pin's clock buffer one flavor faster where the pin reads over 60 ps at SS; it moved
+that one buffer to SL, and S17 read 59.35 ps there, with setup +0.209 ps, hold +8.5, +5.3 and +1.8 ps at SS, TT and
+FF, port skew 27.1 ps and IR 1.24%, all as in S16.
 
 The late change (the specification, Late change) is specified, modelled and written as patches in `eco/` that
 `make eco-sources` applies to a copy: the saturating combine's bench passes on the patched RTL (16 of 16 items, 12
@@ -74,11 +77,11 @@ hour at up to 20 GB, so `make signoff` is far from the 6 hours that it must fit 
 follows the die rather than the thread count or the work: 17.3 GB at 10% of the first pass on twelve threads with
 every net to route, 20.6 GB at the same point on eight threads with two nets; in a window of the database cut down
 to 8,300 to 9,100 um2 it took 7.9 to 13.3 GB. The cell count is about two and a half times the requirement's estimate of 50,000 (the specification,
-Size): 109,359 synthesized, 121,586 placed in S15's database, against the locked planned size of 100,000 for
+Size): 109,097 synthesized and 120,940 placed in S17's database (run 11: 109,359 and 121,586), against the locked planned size of 100,000 for
 synthesized cells (at most 1.5 times). Sign-off counts each SRAM's Liberty power and the 3 mW of the locked limits,
 about 6 mW each, against the requirement's 3 mW. The throughput figures meet the locked goals of 3.8 and 3.95
 against the requirement's root width of 4: random lists cannot keep the four L1 nodes, which together supply exactly
-the root width, from losing a cycle whenever one waits on a full FIFO. Four mutants survive the bench in S15's draw;
+the root width, from losing a cycle whenever one waits on a full FIFO. Four mutants survive the bench in S17's draw, as in S15's;
 three are equivalent and one (97, the skid register's valid held high) only shifts egress by a cycle
 (`runs/b03_mutants.rst`).
 
@@ -90,23 +93,23 @@ three are equivalent and one (97, the skid register's valid held high) only shif
 | Leaf SRAM read to root output | at most 10 cycles | 9 clock edges (root_valid in cycle 10) | `make latency` |
 | Bench runs on RTL | all pass | 15 of 15 items (11 runs) | same run |
 | Line and branch coverage of the RTL | at least 90% | 100% (1,046 lines, 441 branches) | same run |
-| Mutants | 26 of 30 and 14 of 20 caught | PASS, 27 of 30 (2 more proved equivalent) and 19 of 20, survivors 6, 22, 28 and 97 of this draw, traced in run B3 | sign-off S15; run B3 |
-| Cells | about 50,000 (requirement's estimate); synthesized at most 1.5 times the planned 100,000 (locked) | 109,359 synthesized, 121,586 placed after the ECO (sign-off S15, run 11); run 12: 109,108 placed, 120,940 at global routing | sign-off S15, commit 293ee80; run 12 flow logs |
+| Mutants | 26 of 30 and 14 of 20 caught | PASS, 27 of 30 (2 more proved equivalent) and 19 of 20, survivors 6, 22, 28 and 97 of this draw, traced in run B3 | sign-off S17; run B3 |
+| Cells | about 50,000 (requirement's estimate); synthesized at most 1.5 times the planned 100,000 (locked) | run 12: 109,097 synthesized, 109,108 placed, 120,940 after the tree, repair and ECO; run 11: 109,359 and 121,586 | sign-off S17, commit abd1705; sign-off S15 |
 | Setup at SS, placed, `func` | WNS no worse than -47 ps at placement | run 12: -10.60 ps (TNS -97.44 ps); run 11: -16.12 ps | run 12 and run 11, `make place-report` |
 | Setup at SS, global routing, `func` | no violation at sign-off | run 11: -20.56 ps on 8 endpoints, hold +14.35 ps; routed before the ECO -20.26 ps | run 11, `make grt-report` and `make correlate` |
 | Global routing overflow | none | run 11: 0 at the first route (27.30%), two gcells one track over after the repairs; run 12 with M5 to M7 at 0.1: 0 at every route (24.36%) | run 11; run 12, commit d0242c9 |
-| Setup at SS, TT and FF, routed, `func` and `shift` | no violation | +0.18 ps at SS in `func`, +160.2 ps at TT, +233.1 ps at FF | sign-off S15 on run 11, commit 293ee80 |
-| Hold at SS, TT and FF, routed | no violation | +1.05 ps at SS, +5.06 ps at TT, +1.54 ps at FF, both modes | sign-off S15 on run 11, commit 293ee80 |
-| Detailed routing, DRC, LVS | no violation | DRC, LVS and routing pass, 0 router violations | sign-off S15 on run 11, commit 293ee80 |
-| SLVT share | at most 28% of cells | 8.40% of 121,586 cells | S15's database, `scripts/check_vt.py` (own checks) |
-| Power, workload run at TT | reported; 3 mW per SRAM in the locked limits | 174.8 mW, SRAMs at their Liberty power | sign-off S15 on run 11 |
-| Static IR drop | at most 3% per rail | 0.91% at worst | sign-off S15 on run 11 |
-| Port register skew at SS | at most 47.06 ps from the mean | 43.3 ps, 0 of 601 over | sign-off S15 on run 11 |
-| Clock pin slew at TT | at most 60 ps | 53.2 ps | sign-off S15 on run 11 |
-| Data pin slew | at most 320 ps | 298.5 ps at SS, no pin over | sign-off S15 on run 11 |
+| Setup at SS, TT and FF, routed, `func` and `shift` | no violation | +0.209 ps at SS in `func`, +170.8 ps at TT, +233.6 ps at FF | sign-off S17 on run 12, commit abd1705 |
+| Hold at SS, TT and FF, routed | no violation | +8.54 ps at SS, +5.25 ps at TT, +1.83 ps at FF, both modes | sign-off S17 on run 12, commit abd1705 |
+| Detailed routing, DRC, LVS | no violation | DRC, LVS and routing pass, 0 router violations | sign-off S17 on run 12, commit abd1705 |
+| SLVT share | at most 28% of cells | 7.81% of 120,940 cells | S17's database, `scripts/check_vt.py` (own checks) |
+| Power, workload run at TT | reported; 3 mW per SRAM in the locked limits | 174.3 mW, SRAMs at their Liberty power (108.0 mW) | sign-off S17 on run 12 |
+| Static IR drop | at most 3% per rail | 1.24% at worst | sign-off S17 on run 12 |
+| Port register skew at SS | at most 47.06 ps from the mean | 27.1 ps, 0 of 601 over | sign-off S17 on run 12 |
+| Clock pin slew at TT | at most 60 ps | 59.35 ps | sign-off S17 on run 12 |
+| Data pin slew | at most 320 ps | 299.7 ps at SS, no pin over | sign-off S17 on run 12 |
 | Combine carry loop slack at SS | at least 60 ps | +183.9 ps at placement | run 3 |
 
-`signoff/pending` is empty: S15 left nothing open on the closed block.
+`signoff/pending` is empty: S17 left nothing open on the closed block.
 
 ## Layout of the repository
 
