@@ -84,8 +84,8 @@ a LEF abstract (signal pins on M5 and M7, supplies on M9, every routing layer bl
 the three corners (the kit has one set of extraction rules), the SDC of ``func`` and ``shift`` as sign-off reads them,
 and a Liberty timing model for each mode and corner, each written in a session with that corner alone and from an
 SDC without driving cells. ``make views-check`` reads each view back with the tool that consumes it (OpenSTA for the
-netlist, SPEF, SDC and models, OpenROAD for the LEF, KLayout for the GDS). The views of S15's database were built and
-read back so (18 of 18 items).
+netlist, SPEF, SDC and models, OpenROAD for the LEF, KLayout for the GDS). The views of S17's database (run 12) were built
+by ``make views-check`` and read back so (18 of 18 items, 14 minutes at 5.8 GB).
 
 Late change
 -----------

@@ -21,7 +21,8 @@ both modes, every corner, 28 checks passed, nothing pending). It ran on run 12, 
 `make` built from a clean build folder (RTL and flow of commit b47f007, global routing's layer adjustment of commit
 d0242c9, the flavor ECO of commit abd1705 with its clock slew pass), over three sessions with the stages resumed from
 their stamps (`runs/r12_closure.rst`). The own checks pass on that database (`OWN CHECKS PASS`), `make clock-report
-pictures pin-order-check` ran on it, and the figures below name S17 unless they say otherwise. S15 (run 11, stages
+pictures pin-order-check views-check` ran on it (its hand-off views read back, 18 of 18 items), and the figures below
+name S17 unless they say otherwise. S15 (run 11, stages
 after detailed routing called by hand) had passed before it.
 
 Release 1.0 is not declared. S17 does not come from one `make signoff` on a clean checkout within 6 hours: the run
