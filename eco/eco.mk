@@ -101,26 +101,33 @@ $(ECO_STAMPS)/late-change-$(LATE_CHANGE_HASH): | $(ECO_STAMPS)/late-start-$(LATE
 # The first group's session counts the groups. Each group is routed on the database that holds the
 # wires of the groups before it, and the last merge writes 5_2_route.odb. Each group that is merged
 # leaves a stamp of its own under the step's hash, so a stopped route goes on from the next group.
-# A route that stops on a kept net that the router moved (DRT-0206, DRT-0255, naming the net) is run
-# again with that net standing, and one that stops on a pin without access (DRT-1231) or on a net
-# already standing in pass N is run again with passes 0 to N-1, since the router repeats itself at a
-# fixed thread count; at most ECO_ROUTE_TRIES sessions a group.
+# A route that stops on a kept net's pin without access point (DRT-1231, the net logged by
+# eco/late_route.tcl) is run again with that net's wire taken off in the window; one that stops on a
+# kept net that the router moved (DRT-0206, DRT-0255, naming the net) with that net standing; one that
+# stops so on a net already listed, in pass N, with passes 0 to N-1, since the router repeats itself at
+# a fixed thread count. At most ECO_ROUTE_TRIES sessions a group.
 LATE_ROUTE_LOG = $(ECO_LOGS)/5_2_late_route_$$group.log
 $(ECO_STAMPS)/late-route-$(LATE_ROUTE_HASH): | $(ECO_STAMPS)/late-change-$(LATE_CHANGE_HASH)
 	if ! ls $(ECO_STAMPS)/late-group-$(LATE_ROUTE_HASH)-* > /dev/null 2>&1; then \
 		rm -f $(ECO_STAMPS)/late-group-* $(ECO_RESULTS)/5_2_late_wires_*.tcl $(ECO_RESULTS)/5_2_late_routed_*.odb \
-			$(ECO_RESULTS)/5_2_late_groups.txt $(ECO_RESULTS)/5_2_late_frozen_*.txt; \
+			$(ECO_RESULTS)/5_2_late_groups.txt $(ECO_RESULTS)/5_2_late_frozen_*.txt \
+			$(ECO_RESULTS)/5_2_late_unwired_*.txt; \
 	fi
 	rm -f $(ECO_RESULTS)/5_2_route.odb
 	group=0; while [ ! -f $(ECO_RESULTS)/5_2_late_groups.txt ] || [ $$group -lt $$(cat $(ECO_RESULTS)/5_2_late_groups.txt) ]; do \
 		if [ ! -f $(ECO_STAMPS)/late-group-$(LATE_ROUTE_HASH)-$$group ]; then \
 			passes=$(ECO_ROUTE_ITERATIONS); tries=1; frozen=$(ECO_RESULTS)/5_2_late_frozen_$$group.txt; \
+			unwired=$(ECO_RESULTS)/5_2_late_unwired_$$group.txt; \
 			until $(LATE_ORFS) run RUN_SCRIPT=eco/late_route.tcl RUN_LOG_NAME_STEM=5_2_late_route_$$group \
 					LATE_CHANGE_GROUP=$$group LATE_CHANGE_ROUTE_ITERATIONS=$$passes; do \
 				tries=$$((tries + 1)); [ $$tries -le $(ECO_ROUTE_TRIES) ] || exit 1; \
 				net=$$(grep -o 'checkConnectivity break, net [^ ]*\|cannot find path of net [^ ]*' $(LATE_ROUTE_LOG) | \
 					tail -1 | awk '{print $$NF}'); \
-				if [ -n "$$net" ] && ! grep -qxF "$$net" $$frozen 2> /dev/null; then \
+				pin_net=$$(grep -o 'no access point on kept net [^ ]*' $(LATE_ROUTE_LOG) | tail -1 | awk '{print $$NF}'); \
+				if [ -n "$$pin_net" ] && ! grep -qxF "$$pin_net" $$unwired 2> /dev/null; then \
+					echo "$$pin_net" >> $$unwired; \
+					echo "ECO: group $$group stopped on a pin of kept net $$pin_net, routed again with that net unwired"; \
+				elif [ -n "$$net" ] && ! grep -qxF "$$net" $$frozen 2> /dev/null; then \
 					echo "$$net" >> $$frozen; \
 					echo "ECO: group $$group stopped on kept net $$net, routed again with that net standing"; \
 				elif grep -q 'DRT-1231\|DRT-0255' $(LATE_ROUTE_LOG); then \

@@ -336,6 +336,26 @@ if {[file exists $frozen_file]} {
     }
     close $file
 }
+# Kept nets with a pin on which an earlier try stopped for want of an access point (DRT-1231), listed
+# by eco/eco.mk, lose their wires in the copy and are routed again from their guides. The router
+# computes no access point for pins whose net it reads routed, and stops when it then rips up such a
+# net; it did so on the 60-pin scan enable net8764 in run 12's second window, in the third pass,
+# whether the net could move or stood as fixed wiring. A net of this list that stands is left as it is.
+set unwired [dict create]
+set unwired_file $::env(RESULTS_DIR)/5_2_late_unwired_$group_index.txt
+if {[file exists $unwired_file]} {
+    set file [open $unwired_file]
+    foreach name [split [string trim [read $file]] "\n"] {
+        set net [$block findNet $name]
+        if {$name ne "" && $net ne "NULL" && [dict exists $kept $name] && ![dict exists $standing $name] &&
+                [$net getWire] ne "NULL" && [llength [$net getGuides]] > 0} {
+            odb::dbWire_destroy [$net getWire]
+            dict set unwired $name 1
+        }
+    }
+    close $file
+}
+puts "ECO: [dict size $unwired] kept nets lose their wires and are routed again"
 puts "ECO: [dict size $crossing] kept nets that leave the window, $edge_nets whose guides reach its edge and\
     $frozen_nets listed after earlier tries are not routed; the other\
     [expr {[dict size $kept] - [dict size $crossing] - $edge_nets - $frozen_nets}] may be routed again"
@@ -384,7 +404,25 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 # 251 after the second and 236 after the eleventh, none of them on a listed net), so the route ends
 # after LATE_CHANGE_ROUTE_ITERATIONS passes.
 lappend route_args -droute_end_iter $::env(LATE_CHANGE_ROUTE_ITERATIONS)
-detailed_route {*}$route_args
+# A stop on a kept pin without access point (DRT-1231) names the pin only; the net on it is logged,
+# so that eco/eco.mk can run the group again with that net standing (run 12's second window stopped
+# so in its third pass, on the 60-pin scan enable net8764).
+utl::teeStringBegin
+set failed [catch {detailed_route {*}$route_args} message]
+set text [utl::teeStringEnd]
+if {$failed} {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst ne "NULL"} {
+            set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [dict exists $kept [[$iterm getNet] getName]]} {
+                puts "ECO: no access point on kept net [[$iterm getNet] getName] at $pin"
+            }
+        }
+    }
+    error "ECO: detailed routing stopped: $message"
+}
 
 # Markers of the router's checker that name a listed net
 # The cut's own markers name kept nets only; sign-off's DRC of the merged layout is the judge.
@@ -422,6 +460,8 @@ foreach net [$block getNets] {
             error "ECO: net $name was not routed"
         }
         lappend written $net
+    } elseif {[dict exists $unwired $name] && $wire eq "NULL"} {
+        error "ECO: kept net $name, whose wire was taken off, was not routed"
     } elseif {[dict exists $kept $name] && ($wire eq "NULL" || [wire_shape_checksum $wire] != [dict get $kept $name])} {
         if {[dict exists $crossing $name]} {
             lappend disturbed $name
