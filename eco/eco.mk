@@ -62,14 +62,16 @@ LATE_CONES_HASH := $(call content_hash,$(LATE_SYNTH_HASH),eco/late_cones.py $(EC
 LATE_START_HASH := $(call content_hash,$(LATE_CONES_HASH),flow/eco_extract.tcl $(ECO_START_DB) $(ECO_START_SDC))
 LATE_CHANGE_HASH := $(call content_hash,$(LATE_START_HASH),eco/late_change.tcl eco/late_spef.py)
 LATE_ROUTE_HASH := $(call content_hash,$(LATE_CHANGE_HASH),eco/late_route.tcl eco/late_merge.tcl eco/late_wires.tcl)
-LATE_GDS_HASH := $(call content_hash,$(LATE_ROUTE_HASH),eco/late_report.tcl flow/config_post.mk flow/final_pre.tcl)
+LATE_REPAIR_HASH := $(call content_hash,$(LATE_ROUTE_HASH),flow/eco.tcl flow/eco_extract.tcl flow/clock_nets.tcl \
+	flow/port_registers.tcl)
+LATE_GDS_HASH := $(call content_hash,$(LATE_REPAIR_HASH),eco/late_report.tcl flow/config_post.mk flow/final_pre.tcl)
 
 late-eco: $(ECO_STAMPS)/late-gds-$(LATE_GDS_HASH)
 
 # The steps' stamps, without running any (make -n would run the recipes that call make)
 late-eco-hashes:
 	@echo "late-synth-$(LATE_SYNTH_HASH) late-cones-$(LATE_CONES_HASH) late-start-$(LATE_START_HASH)"
-	@echo "late-change-$(LATE_CHANGE_HASH) late-route-$(LATE_ROUTE_HASH) late-gds-$(LATE_GDS_HASH)"
+	@echo "late-change-$(LATE_CHANGE_HASH) late-route-$(LATE_ROUTE_HASH) late-repair-$(LATE_REPAIR_HASH) late-gds-$(LATE_GDS_HASH)"
 
 # A trial may name sources of its own (ECO_DESIGN_JSON), which then need no patched copy
 $(ECO_STAMPS)/late-synth-$(LATE_SYNTH_HASH):
@@ -147,10 +149,27 @@ $(ECO_STAMPS)/late-route-$(LATE_ROUTE_HASH): | $(ECO_STAMPS)/late-change-$(LATE_
 		group=$$((group + 1)); \
 	done
 	test -f $(ECO_RESULTS)/5_2_route.odb
+	cp $(ECO_RESULTS)/5_2_route.odb $(ECO_RESULTS)/5_2_late_routed.odb
 	rm -f $(ECO_STAMPS)/late-route-* $(ECO_STAMPS)/late-group-* && touch $@
 
+# Flavor repair on the routed wires
+# The flow's flavor ECO (flow/eco.tcl) on the merged database, timed on wires extracted in a session of
+# its own: the late change's timing was repaired on estimated wires for its new nets, and on run 12's
+# database the routed result read setup -2.24 ps at SS on one endpoint. Only masters change, between
+# flavors of one footprint, so no wire moves; the change list gives the swapped cells.
+$(ECO_STAMPS)/late-repair-$(LATE_REPAIR_HASH): | $(ECO_STAMPS)/late-route-$(LATE_ROUTE_HASH)
+	test -f $(ECO_RESULTS)/5_2_late_routed.odb
+	rm -f $(ECO_RESULTS)/5_2_late_repair.spef
+	$(LATE_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_late_repair_extract \
+		ECO_EXTRACT_DB=5_2_late_routed.odb ECO_EXTRACT_SPEF=5_2_late_repair.spef
+	grep -qx 'ECO: wrote 5_2_late_repair.spef' $(ECO_LOGS)/5_2_late_repair_extract.log
+	$(LATE_ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_2_late_repair ECO_INPUT_DB=5_2_late_routed.odb \
+		ECO_INPUT_SPEF=5_2_late_repair.spef
+	grep -qx 'ECO: wrote 5_2_route.odb' $(ECO_LOGS)/5_2_late_repair.log
+	rm -f $(ECO_STAMPS)/late-repair-* && touch $@
+
 # Fill, final report and GDS with the flow's own steps
-$(ECO_STAMPS)/late-gds-$(LATE_GDS_HASH): | $(ECO_STAMPS)/late-route-$(LATE_ROUTE_HASH)
+$(ECO_STAMPS)/late-gds-$(LATE_GDS_HASH): | $(ECO_STAMPS)/late-repair-$(LATE_REPAIR_HASH)
 	$(LATE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(LATE_ORFS) do-gds
 	$(LATE_ORFS) run RUN_SCRIPT=eco/late_report.tcl RUN_LOG_NAME_STEM=6_late_report

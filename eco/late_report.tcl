@@ -22,6 +22,24 @@ lappend lines [format "Carry loop worst setup slack %.2f ps at %s" [expr {[$path
 set file [open $::env(REPORTS_DIR)/5_2_late_change.txt]
 set changes [read $file]
 close $file
+
+# Cells that the flavor repair after the route swapped (eco/eco.mk): the same name in the routed
+# database with another master
+set routed_db [odb::dbDatabase_create]
+odb::read_db $routed_db $::env(RESULTS_DIR)/5_2_late_routed.odb
+set routed_block [[$routed_db getChip] getBlock]
+set swaps {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set before [$routed_block findInst [$inst getName]]
+    if {$before ne "NULL" && [[$before getMaster] getName] ne [[$inst getMaster] getName]} {
+        lappend swaps "  [$inst getName] [[$before getMaster] getName] -> [[$inst getMaster] getName]"
+    }
+}
+odb::dbDatabase_destroy $routed_db
+append changes "Flavor swaps after the route [llength $swaps]\n"
+foreach line [lsort $swaps] {
+    append changes "$line\n"
+}
 set file [open $::env(RESULTS_DIR)/late_change_report.txt w]
 puts $file "Timing on the final wires"
 foreach line $lines {
