@@ -130,3 +130,54 @@ therefore still has no routed
 database, GDS, views or sign-off. In tries 4 and 5 the first two windows were taken as routed by try 3 through
 stamps made by hand, which the make rules would otherwise have routed again.
 
+
+The dense window routed once the copy's die held every kept cell whole (commit aa70d3f): net7358's far pin lay on a
+cell that the old die cut at x 368.22 um, so its wire ended outside the die. On S15's database (groups 0 and 1 taken
+as routed by the earlier hashes, through stamps made by hand) the 2,871-net window's die grew to 237.12-369.93 x
+29.07-94.05 um and the route ended with no marker in the window (4,852, 831, ... 88, 28, 23, 23, then 0 over passes
+0 to 12; 4,800 standing nets as fixed wiring; 3,023 nets written, 152 of them kept nets that the router moved). Its
+long-net window (8 nets over 277 x 113 um) then reached 20.9 GB at a fifth of its first pass on eight threads, and
+was stopped so as not to crowd sign-off S17, which ran beside it. A try with every kept net of the long window
+standing took as much memory (21.8 GB at the same point) and stopped at once on a scan enable pin without access
+point (DRT-1231), so it was dropped.
+
+On run 12's closed database (S17)
+---------------------------------
+
+``make late-eco`` then ran on run 12's final database (``ECO_START_DB`` and ``ECO_WORK`` at their defaults, the
+patched copy of today's RTL). The edit stopped first because none of the 400 registers nearest the new ERRORS bit was
+on ``clk`` without a clock gate; the search now goes on over all registers (commit aa70d3f), and the nearest lay 21.7
+um away. The edit then gave:
+
+.. code-block:: text
+
+    cells removed           768 in the final count (the edit's log first names 771), each feeding only changed cones
+    cells added             2,083, 27 scan flops among them
+    start cells resized     0
+    start cells moved       0
+    fill cells removed      12,933, around the new cells
+    nets to route again     3,012
+    setup at SS             +0.209 ps (as the start), flow mode's hold -7.95 ps (as the start)
+    carry loop setup at SS  177.68 ps after the edit, 58.40 ps after the hold repair (flow's estimate)
+
+The window route took three groups:
+
+.. code-block:: text
+
+    group  nets   window (um)                         tries  result
+    0      63     32.9-216.0 x 86.4-155.0             1      0 markers (186, 10, 15, 0), 2 kept nets moved, 6 min, 11.4 GB
+    1      2,943  227.6-362.4 x 31.0-92.9             3      stopped in pass 2 on net8764's pin (DRT-1231), with the
+                                                             net free and again with it standing; with its wire taken
+                                                             off in the window (commit 593b85c), 0 markers (3,998,
+                                                             659, 461, 141, 31, 4, 0), 134 kept nets moved, 8 min,
+                                                             13.6 GB
+    2      6      59.1-345.9 x 50.5-149.9 (long nets)  1      0 markers (144, 4, 0), no kept net moved, 17 min, 27.4 GB
+
+The second group's second try was started by hand with net8764 in the group's list of standing nets, and its third
+with the net in the list of nets whose wires are taken off, as ``eco/eco.mk`` now writes them itself after such a stop;
+its first group was stamped by hand as routed under the newer script's hash, since the script changed only in how
+it stops. The three routes took about 31 minutes in all, above the 20 minutes that the closure asks for, and the long
+group's 27.4 GB is most of the machine. Fill, the final report and the GDS followed. On the
+final wires the flow's report read setup -2.24 ps at SS on one endpoint and hold -0.53 ps at SS in the flow's mode,
+with the carry loop at +64.06 ps. So the flow's flavor ECO now runs on the routed ECO database too, as a step of its
+own between the route and the GDS (commit 93148ea).
