@@ -181,3 +181,13 @@ group's 27.4 GB is most of the machine. Fill, the final report and the GDS follo
 final wires the flow's report read setup -2.24 ps at SS on one endpoint and hold -0.53 ps at SS in the flow's mode,
 with the carry loop at +64.06 ps. So the flow's flavor ECO now runs on the routed ECO database too, as a step of its
 own between the route and the GDS (commit 93148ea).
+
+The flavor repair (``make late-eco`` again; the route, stamped, was not redone, and its merged database was copied as
+``5_2_late_routed.odb`` by hand once, as the route's rule now does itself) read setup -2.24 ps at SS on one endpoint
+and the flow mode's hold -7.43 ps on 6 endpoints (its port paths, as in the start), swapped one cell
+(``_105855_``, AO21x1 R to L) and ended at setup +1.58 ps at SS; its clock slew pass found the one clock pin over 60 ps
+at SS that the closed block's ECO had already mended at TT (its buffer already SL), and its hold passes were taken
+back. The final report on the ECO's wires: setup +1.58 ps at SS and +232.02 ps at FF, carry loop +64.06 ps at SS, no
+setup endpoint under zero; the change list (``late_change_report.txt``) gives 2,083 cells added, 768 removed, 12,933
+fill cells removed, 310 registers renamed, none of the start's cells resized or moved by the edit, one swapped in
+flavor after the route, and 3,012 nets routed again (with 136 kept nets that the window route moved beside them).
