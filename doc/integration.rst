@@ -90,7 +90,15 @@ by ``make views-check`` and read back so (18 of 18 items, 14 minutes at 5.8 GB).
 Late change
 -----------
 
-The ECO revision (the specification, Late change) replaces the combine's changed logic cones in the closed layout
-and adds the sticky overflow flag, with the outline, the pins and the macros where they are. Its layout is not
-routed yet, so its views and the figures above for it are still to come.
-
+The ECO revision (the specification, Late change) clamps the combine's sums to the signed 32-bit limits and adds the
+sticky overflow flag, ``ERRORS`` bit 3, with the outline, the pins, the pin order and the SRAM macros where they
+are. ``make late-eco`` made it on S17's database (run 12): it removed 768 cells that fed only the changed logic cones
+and 12,933 fill cells around the new cells, added 2,083 cells (27 scan flops among them, stitched into the nearest
+``clk`` chains: chain 3 has 1,951 registers, the others 1,931 to 1,940), left every other start cell in its place and
+size, routed the 3,012 changed nets in three windows of the database (moving 136 kept nets beside them), and then
+swapped one cell's flavor to meet setup. Sign-off's frozen check found the pins, the pin order and the outline
+unchanged. Its mean ``clk`` arrival moved by under 0.5 ps (600.1, 458.8 and 379.3 ps at SS, TT and FF; ``mgmt_clk``
+unchanged), it drew 175.0 mW with a static drop of 1.15%, and its port budgets, pins, supplies, scan ports and resets
+are those above; its own figures are in the
+README and the run table (rows ``sardonyx_are_eco``). Its hand-off views come from ``make eco-views`` into the ECO
+work folder's ``views`` folder, built and read back like the closed block's (18 of 18 items).

@@ -182,9 +182,10 @@ eco-views: late-eco
 		GDS_STAMP=$(ECO_STAMPS)/late-gds-$(LATE_GDS_HASH)
 
 # Sign-off of the ECO revision against the closed database that it started from. The run table
-# (runs/signoff.csv) keeps the closed block's figures, so this run is not recorded.
+# (runs/signoff.csv) holds the ECO revision's figures in rows of their own (sardonyx_are_eco), which
+# sign-off's record check compares against, so this run is recorded too.
 eco-signoff: eco-views
-	signoff run $(ECO_SIGNOFF_CONFIG) -D flow=$(notdir $(ECO_WORK)) -D start=$(ECO_START_DB) \
+	signoff run $(ECO_SIGNOFF_CONFIG) -D flow=$(notdir $(ECO_WORK)) -D start=$(ECO_START_DB) --record \
 		--out build/signoff_eco/sardonyx_are
 endif
 

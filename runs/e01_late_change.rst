@@ -191,3 +191,29 @@ back. The final report on the ECO's wires: setup +1.58 ps at SS and +232.02 ps a
 setup endpoint under zero; the change list (``late_change_report.txt``) gives 2,083 cells added, 768 removed, 12,933
 fill cells removed, 310 registers renamed, none of the start's cells resized or moved by the edit, one swapped in
 flavor after the route, and 3,012 nets routed again (with 136 kept nets that the window route moved beside them).
+
+Sign-off of the ECO revision
+----------------------------
+
+``make eco-signoff`` built the ECO revision's hand-off views from its own GDS and final database and read them back
+(18 of 18 items), then ran ``signoff run signoff/sardonyx_are_eco.toml -D flow=flow_eco -D
+start=build/flow/results/asap7/sardonyx_are/base/6_final.odb`` (E1, 51.6 minutes with the views). Every check passed
+but ``record``, which asks for the revision's own rows in ``runs/signoff.csv``; ``eco-signoff`` now records, and its
+second run (E2, 39.3 minutes at 23.7 GB) gave:
+
+.. code-block:: text
+
+    SIGNOFF PASS sardonyx_are_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    frozen: pins, pin order and outline 0 changes against S17's database
+    equivalence against the patched RTL's synthesis (scan_en = 0), bench 16 of 16 items (saturation among them),
+    coverage 100% of 1,079 lines and 450 branches, mutants 27 of 30 (1 more equivalent) and 19 of 20
+    setup +1.584 ps SS, +170.889 ps TT, +232.986 ps FF; hold +9.428 ps SS, +5.965 ps TT, +1.670 ps FF
+    port skew 26.7 ps, clock slew 59.35 ps at TT, data slew 299.7 ps at SS, IR 1.15%, 175.0 mW
+    122,252 placed cells, 109,921 synthesized, wire 1,369,804 um, DRC, LVS and routing clean
+
+The scan chain flush (``scripts/scan_shift.py``) and the X-reset simulation (``scripts/xreset_sim.sh``) pass on the
+ECO revision's netlist, with chains of 1,931 to 1,951 registers on ``clk``; ``scripts/check_vt.py`` reads 8.06% SL
+cells. The mutant survivors are the same four as in the closed block's draw (numbered 7, 23, 29 and 97 in this one).
+The macros' placement is not a key of sign-off's frozen check; the edit moved no start cell, SRAMs included, and the
+window route moved no cell. Placement as a whole is not frozen, since the edit removes start cells (the reason in
+``signoff/sardonyx_are_eco.toml``).

@@ -285,8 +285,20 @@ Bench and sign-off runs on the RTL:
      - PASS, 28 passed; clock slew 59.35 ps at TT; setup +0.209 ps at SS, +170.8 ps TT, +233.6 ps FF; hold +8.544 ps SS, +5.253 ps TT, +1.825 ps FF; port skew 27.1 ps, slew 299.7 ps, IR 1.24%, power 174.3 mW, DRC, LVS, routing, equivalence, gate-level simulation and mutants (27 of 30, 19 of 20) pass; 43 minutes at 16.6 GB
      - 3.879
      - 3.999
+   * - E1
+     - 93148ea, the late change on S17's database (make late-eco), signoff/sardonyx_are_eco.toml
+     - whole sign-off of the ECO revision, both modes, every corner, frozen against S17's database
+     - FAIL, 29 passed; only record failed (no sardonyx_are_eco rows in runs/signoff.csv yet); setup +1.584 ps at SS, hold +9.428 ps SS, +5.965 ps TT, +1.670 ps FF, port skew 26.7 ps, clock slew 59.35 ps, IR 1.15%, 175.0 mW, frozen pins, pin order and outline unchanged, DRC, LVS, routing, equivalence against the patched RTL's synthesis, gate-level simulation and mutants pass; 51.6 minutes with the ECO's views
+     - 3.879
+     - 3.999
+   * - E2
+     - the same database and commit, make eco-signoff with --record
+     - the same
+     - PASS, 29 passed, record not applicable (its 15 figures written to runs/signoff.csv as sardonyx_are_eco rows); every figure as E1; 39.3 minutes at 23.7 GB with the ECO's views check
+     - 3.879
+     - 3.999
 
 Records: ``r01_first_synthesis.rst`` (run 1), ``r02_first_placement.rst`` (runs 2 and 3), ``r04_first_tree.rst``
 (run 4), ``r08_first_detailed_route.rst`` (runs 8 and 9, sign-off runs S8 and S9), ``r05_tree_to_gds.rst`` (run 5 and sign-off runs S5a and S5b), ``o01_own_checks.rst`` (own checks on bad inputs),
 ``r10_grid_and_tree.rst`` (run 10 and sign-off run S10), ``r11_closure.rst`` (run 11, sign-off runs S11 to S15, the
-placement density trial), ``r12_closure.rst`` (run 12), ``e01_late_change.rst`` (the late change on run 11), ``b02_workload_throughput.rst`` (runs B1 and B2), ``b03_mutants.rst`` (run B3).
+placement density trial), ``r12_closure.rst`` (run 12), ``e01_late_change.rst`` (the late change on runs 11 and 12, sign-off runs E1 and E2), ``b02_workload_throughput.rst`` (runs B1 and B2), ``b03_mutants.rst`` (run B3).

@@ -27,8 +27,9 @@ after detailed routing called by hand) had passed before it.
 
 Release 1.0 is not declared. S17 does not come from one `make signoff` on a clean checkout within 6 hours: the run
 took about nine hours of stages (placement about 2 hours, tree 35 minutes, global routing 75 minutes, detailed
-routing 2 hours 12 minutes at 48.9 GB, above the 40 GiB allowed for a step) and sign-off another 43 minutes, and the
-late change (below) has no signed-off database yet. The RTL was frozen at commit b2c74c1 with the outline (593.622 x
+routing 2 hours 12 minutes at 48.9 GB, above the 40 GiB allowed for a step) and sign-off another 43 minutes; the
+late change and its sign-off (E2, below, also `SIGNOFF PASS`) add about two more hours. Both levels are signed off
+on databases that `make` built, but not by one `make signoff` from a clean checkout, which release 1.0 needs. The RTL was frozen at commit b2c74c1 with the outline (593.622 x
 149.310 um, `die_area_um2` 88,633.7, held by the locked limits) and the pin order (`doc/pin_order.rst`); two later RTL
 changes, each with its reason in the design review (F5), give each leaf reader one copy of its drain selects for
 each group of eight entry bits and keep the original registers apart from the copies.
@@ -43,6 +44,8 @@ each group of eight entry bits and keep the original registers apart from the co
 | S15 | S14's database, pending row taken out | **PASS, 28 passed** | none |
 | S16 | run 12 through `make route`, `make eco` and `make gds` (commit 9c80fce's tree) | FAIL, 27 passed | one clock pin at 60.588 ps slew at TT (at most 60) |
 | S17 | run 12, `make eco` and `make gds` again with the clock slew pass (commit abd1705) | **PASS, 28 passed** | none |
+| E1 | ECO revision on S17's database, `make late-eco` (commit 93148ea), `signoff/sardonyx_are_eco.toml` | FAIL, 29 passed | record only: no rows for the ECO revision in the run table yet |
+| E2 | the same database, with `--record` (`make eco-signoff`) | **PASS, 29 passed** | none; record not applicable (its first rows written) |
 
 Run 12 (RTL with the drain registers kept apart, chain ends within 10 ps of the mean clock arrival, a buffer after
 clock gates whose port registers arrive early, 30 ps of setup margin at global routing from the correlation of run
@@ -60,24 +63,27 @@ that one buffer to SL, and S17 read 59.35 ps there, with setup +0.209 ps, hold +
 FF, port skew 27.1 ps and IR 1.24%, all as in S16.
 
 The late change (the specification, Late change) is specified, modelled and written as patches in `eco/` that
-`make eco-sources` applies to a copy: the saturating combine's bench passes on the patched RTL (16 of 16 items, 12
-runs, both throughput figures at 3.879 and 3.999) and mutants pass there. `make late-eco` takes the closed database
-through the patched RTL's synthesis, finds the changed logic cones, puts the patched cones into the database and
-routes the changed nets in windows of the database, group by group (`runs/e01_late_change.rst`). On S15's database
-it removed 757 cells and added 2,003 (27 new scan flops in the nearest chains), with the carry loop at 97.4 ps of
-setup slack at SS. Its route is not solved: the windows of 42 nets routed cleanly, but the 2,871-net window around
-the combine ended with 48 shorts between new and kept wires when every kept net stood, and stopped on a net cut by
-the window's edge when kept nets could move. The window route now keeps such nets' wires as fixed wiring in the
-window's copy, which routed the two-net window of the corner spacing marker cleanly, but the dense window stopped
-again on the same net (DRT-0206). So the ECO revision has no routed database, GDS, views or sign-off yet. `make eco-views` and `make eco-signoff` (which `make signoff` calls after the closed block's part) are written
-for it and have not run.
+`make eco-sources` applies to a copy. **ECO revision: `SIGNOFF PASS` in sign-off E2** (`make eco-signoff`, that is
+`signoff run signoff/sardonyx_are_eco.toml -D flow=flow_eco -D start=build/flow/.../6_final.odb --record`, 29 checks
+passed, frozen among them, and the record check not applicable since this run wrote the ECO revision's first rows). `make late-eco` took S17's database through the patched RTL's synthesis, found the
+changed logic cones, put the patched cones into the database (768 cells removed, 2,083 added with 27 scan flops in
+the nearest chains, 12,933 fill cells removed, no start cell resized or moved), routed the 3,012 changed nets in three
+windows of the database with no marker left (about 31 minutes, up to 27.4 GB; 136 kept nets moved beside them),
+swapped one cell's flavor on the routed wires (setup -2.24 to +1.58 ps at SS), filled and streamed the GDS, all
+through `make` on commits aa70d3f to 93148ea with a few stamps and lists made by hand between tries
+(`runs/e01_late_change.rst`). Its hand-off views were built by `make eco-views` and read back (18 of 18 items), and
+the scan chain flush and X-reset own checks pass on its netlist. E1, the same run without `--record`, failed only on
+the record check, since the run table had no rows for the ECO revision yet.
 
 Known weaknesses: placement takes 1 hour 39 minutes to 2 hours 16 minutes (slew and setup repair), the tree 29 to 42
 minutes, global routing 73 to 75 and detailed routing about 3 hours at up to 48 GB, and a whole sign-off about an
 hour at up to 20 GB, so `make signoff` is far from the 6 hours that it must fit in. The detailed router's memory
 follows the die rather than the thread count or the work: 17.3 GB at 10% of the first pass on twelve threads with
 every net to route, 20.6 GB at the same point on eight threads with two nets; in a window of the database cut down
-to 8,300 to 9,100 um2 it took 7.9 to 13.3 GB. The cell count is about two and a half times the requirement's estimate of 50,000 (the specification,
+to 8,300 to 9,100 um2 it took 7.9 to 13.3 GB, and 27.4 GB in the late change's window of long nets (287 x 99 um). The
+late change's route took about 31 minutes in three windows, over the 20 minutes that the closure asks for an ECO
+route; synthesis, the cone search and the edit took about 15 minutes before it, the flavor repair, fill and GDS
+about 16 after it. The cell count is about two and a half times the requirement's estimate of 50,000 (the specification,
 Size): 109,097 synthesized and 120,940 placed in S17's database (run 11: 109,359 and 121,586), against the locked planned size of 100,000 for
 synthesized cells (at most 1.5 times). Sign-off counts each SRAM's Liberty power and the 3 mW of the locked limits,
 about 6 mW each, against the requirement's 3 mW. The throughput figures meet the locked goals of 3.8 and 3.95
@@ -86,29 +92,30 @@ the root width, from losing a cycle whenever one waits on a full FIFO. Four muta
 three are equivalent and one (97, the skid register's valid held high) only shifts egress by a cycle
 (`runs/b03_mutants.rst`).
 
-| Target | Bar | Measured | Source |
-|---|---|---|---|
-| Workload throughput, random lists | at least 3.8 entries a cycle (locked goal) | 3.879 | signoff `--only design,bench,coverage`, run B4, commit b2c74c1 |
-| Peak throughput, evenly split lists | at least 3.95 entries a cycle (locked goal) | 3.999 | same run |
-| Requirement's root width | 4 entries a cycle | 3.879 and 3.999, see above | same run |
-| Leaf SRAM read to root output | at most 10 cycles | 9 clock edges (root_valid in cycle 10) | `make latency` |
-| Bench runs on RTL | all pass | 15 of 15 items (11 runs) | same run |
-| Line and branch coverage of the RTL | at least 90% | 100% (1,046 lines, 441 branches) | same run |
-| Mutants | 26 of 30 and 14 of 20 caught | PASS, 27 of 30 (2 more proved equivalent) and 19 of 20, survivors 6, 22, 28 and 97 of this draw, traced in run B3 | sign-off S17; run B3 |
-| Cells | about 50,000 (requirement's estimate); synthesized at most 1.5 times the planned 100,000 (locked) | run 12: 109,097 synthesized, 109,108 placed, 120,940 after the tree, repair and ECO; run 11: 109,359 and 121,586 | sign-off S17, commit abd1705; sign-off S15 |
-| Setup at SS, placed, `func` | WNS no worse than -47 ps at placement | run 12: -10.60 ps (TNS -97.44 ps); run 11: -16.12 ps | run 12 and run 11, `make place-report` |
-| Setup at SS, global routing, `func` | no violation at sign-off | run 11: -20.56 ps on 8 endpoints, hold +14.35 ps; routed before the ECO -20.26 ps | run 11, `make grt-report` and `make correlate` |
-| Global routing overflow | none | run 11: 0 at the first route (27.30%), two gcells one track over after the repairs; run 12 with M5 to M7 at 0.1: 0 at every route (24.36%) | run 11; run 12, commit d0242c9 |
-| Setup at SS, TT and FF, routed, `func` and `shift` | no violation | +0.209 ps at SS in `func`, +170.8 ps at TT, +233.6 ps at FF | sign-off S17 on run 12, commit abd1705 |
-| Hold at SS, TT and FF, routed | no violation | +8.54 ps at SS, +5.25 ps at TT, +1.83 ps at FF, both modes | sign-off S17 on run 12, commit abd1705 |
-| Detailed routing, DRC, LVS | no violation | DRC, LVS and routing pass, 0 router violations | sign-off S17 on run 12, commit abd1705 |
-| SLVT share | at most 28% of cells | 7.81% of 120,940 cells | S17's database, `scripts/check_vt.py` (own checks) |
-| Power, workload run at TT | reported; 3 mW per SRAM in the locked limits | 174.3 mW, SRAMs at their Liberty power (108.0 mW) | sign-off S17 on run 12 |
-| Static IR drop | at most 3% per rail | 1.24% at worst | sign-off S17 on run 12 |
-| Port register skew at SS | at most 47.06 ps from the mean | 27.1 ps, 0 of 601 over | sign-off S17 on run 12 |
-| Clock pin slew at TT | at most 60 ps | 59.35 ps | sign-off S17 on run 12 |
-| Data pin slew | at most 320 ps | 299.7 ps at SS, no pin over | sign-off S17 on run 12 |
-| Combine carry loop slack at SS | at least 60 ps | +183.9 ps at placement | run 3 |
+| Target | Bar | Closed block | ECO revision (late change) | Source |
+|---|---|---|---|---|
+| Workload throughput, random lists | at least 3.8 entries a cycle (locked goal) | 3.879 | 3.879 | closed: run B4, commit b2c74c1, and S17; ECO: sign-off E2 |
+| Peak throughput, evenly split lists | at least 3.95 entries a cycle (locked goal) | 3.999 | 3.999 | same runs |
+| Requirement's root width | 4 entries a cycle | 3.879 and 3.999, see above | 3.879 and 3.999 | same runs |
+| Leaf SRAM read to root output | at most 10 cycles | 9 clock edges (root_valid in cycle 10) | not measured; the changed cones lie after the root | `make latency` (own checks of S17) |
+| Bench runs | all pass | 15 of 15 items (11 runs) | 16 of 16 items (12 runs, saturation among them) | sign-off S17; sign-off E2 |
+| Line and branch coverage of the RTL | at least 90% | 100% (1,046 lines, 441 branches) | 100% (1,079 lines, 450 branches) | sign-off S17; sign-off E2 |
+| Mutants | 26 of 30 and 14 of 20 caught | PASS, 27 of 30 (2 more proved equivalent) and 19 of 20, survivors 6, 22, 28 and 97 of this draw, traced in run B3 | PASS, 27 of 30 (1 more proved equivalent) and 19 of 20, survivors 7, 23, 29 and 97 of its draw, the same four mutants as S17's | sign-off S17; run B3; sign-off E2 |
+| Cells | about 50,000 (requirement's estimate); synthesized at most 1.5 times the planned 100,000 (locked) | 109,097 synthesized, 120,940 placed after the tree, repair and ECO (run 11: 109,359 and 121,586) | 109,921 synthesized, 122,252 placed | sign-off S17, commit abd1705; sign-off E2 |
+| Setup at SS, placed, `func` | WNS no worse than -47 ps at placement | run 12: -10.60 ps (TNS -97.44 ps); run 11: -16.12 ps | not placed anew | run 12 and run 11, `make place-report` |
+| Setup at SS, global routing, `func` | no violation at sign-off | run 12: +5.30 ps, hold +14.48 ps; routed before the ECO -0.107 ps (run 11: -20.56 and -20.26 ps) | not routed anew | run 12, `make grt-report`; run 11, `make correlate` |
+| Global routing overflow | none | run 12 with M5 to M7 at 0.1: 0 at every route (24.36%) | no global route of its own beyond the changed nets' guides | run 12, commit d0242c9 |
+| Setup at SS, TT and FF, routed, `func` and `shift` | no violation | +0.209 ps at SS in `func`, +170.8 ps at TT, +233.6 ps at FF | +1.584 ps at SS, +170.9 ps at TT, +233.0 ps at FF | sign-off S17, commit abd1705; sign-off E2 |
+| Hold at SS, TT and FF, routed | no violation | +8.54 ps at SS, +5.25 ps at TT, +1.83 ps at FF, both modes | +9.43 ps at SS, +5.97 ps at TT, +1.67 ps at FF | sign-off S17; sign-off E2 |
+| Detailed routing, DRC, LVS | no violation | DRC, LVS and routing pass, 0 router violations | DRC, LVS and routing pass, 0 router violations | sign-off S17; sign-off E2 |
+| Frozen outline, pins, pin order | unchanged by the late change | - | 0 changes each | sign-off E2 |
+| SLVT share | at most 28% of cells | 7.81% of 120,940 cells | 8.06% of 122,252 cells | `scripts/check_vt.py` on each database |
+| Power, workload run at TT | reported; 3 mW per SRAM in the locked limits | 174.3 mW, SRAMs at their Liberty power (108.0 mW) | 175.0 mW | sign-off S17; sign-off E2 |
+| Static IR drop | at most 3% per rail | 1.24% at worst | 1.15% at worst | sign-off S17; sign-off E2 |
+| Port register skew at SS | at most 47.06 ps from the mean | 27.1 ps, 0 of 601 over | 26.7 ps | sign-off S17; sign-off E2 |
+| Clock pin slew at TT | at most 60 ps | 59.35 ps | 59.35 ps | sign-off S17; sign-off E2 |
+| Data pin slew | at most 320 ps | 299.7 ps at SS, no pin over | 299.7 ps at SS, no pin over | sign-off S17; sign-off E2 |
+| Combine carry loop slack at SS | at least 60 ps | +183.9 ps at placement (run 3) | +64.06 ps on the final wires (35-bit add) | run 3; the ECO's change list (`late_change_report.txt`) |
 
 `signoff/pending` is empty: S17 left nothing open on the closed block.
 
