@@ -97,7 +97,7 @@ and 12,933 fill cells around the new cells, added 2,083 cells (27 scan flops amo
 ``clk`` chains: chain 3 has 1,951 registers, the others 1,931 to 1,940), left every other start cell in its place and
 size, routed the 3,012 changed nets in three windows of the database (moving 136 kept nets beside them), and then
 swapped one cell's flavor to meet setup. Sign-off's frozen check found the pins, the pin order and the outline
-unchanged. Its mean ``clk`` arrival moved by under 0.5 ps (600.1, 458.8 and 379.3 ps at SS, TT and FF; ``mgmt_clk``
+unchanged. In its sign-off (E2) the mean ``clk`` arrival had moved by under 0.5 ps (600.1, 458.8 and 379.3 ps at SS, TT and FF; ``mgmt_clk``
 unchanged), it drew 175.0 mW with a static drop of 1.15%, and its port budgets, pins, supplies, scan ports and resets
 are those above; its own figures are in the
 README and the run table (rows ``sardonyx_are_eco``). Its hand-off views come from ``make eco-views`` into the ECO
