@@ -71,12 +71,15 @@ pin-order-check: global-place
 	diff -u doc/pin_order.rst $(FLOW_WORK)/pin_order.rst
 
 # Pictures for the documents, reduced to 64 colors
-# ImageMagick's convert keeps them small enough to commit.
+# ImageMagick's convert keeps them small enough to commit, without its date chunks, so that the same
+# layout gives the same file.
 .PHONY: pictures
 pictures: final-report
 	convert $(FLOW_WORK)/congestion.png -resize 1000x -colors 64 -set comment "Written by make pictures" \
+		-define png:exclude-chunks=date,time \
 		doc/images/congestion.png
 	convert $(FLOW_WORK)/final.png -resize 1000x -colors 64 -set comment "Written by make pictures" \
+		-define png:exclude-chunks=date,time \
 		doc/images/layout.png
 include eco/eco.mk
 
