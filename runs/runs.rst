@@ -297,6 +297,12 @@ Bench and sign-off runs on the RTL:
      - PASS, 29 passed, record not applicable (its 15 figures written to runs/signoff.csv as sardonyx_are_eco rows); every figure as E1; 39.3 minutes at 23.7 GB with the ECO's views check
      - 3.879
      - 3.999
+   * - S18 and E3
+     - d64c83c's tree less its picture options, make signoff on the build folder of run 12 and the late change, every stage already stamped
+     - make signoff: clock report, pictures, pin order and views checks, both sign-offs with --record, own checks
+     - both PASS (28 and 29 passed), OWN CHECKS PASS, both views checks 18 of 18, exit 0 in 1 hour 23 minutes; runs/signoff.csv unchanged, every figure as S17 and E2
+     - 3.879
+     - 3.999
 
 Records: ``r01_first_synthesis.rst`` (run 1), ``r02_first_placement.rst`` (runs 2 and 3), ``r04_first_tree.rst``
 (run 4), ``r08_first_detailed_route.rst`` (runs 8 and 9, sign-off runs S8 and S9), ``r05_tree_to_gds.rst`` (run 5 and sign-off runs S5a and S5b), ``o01_own_checks.rst`` (own checks on bad inputs),

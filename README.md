@@ -29,7 +29,8 @@ Release 1.0 is not declared. S17 does not come from one `make signoff` on a clea
 took about nine hours of stages (placement about 2 hours, tree 35 minutes, global routing 75 minutes, detailed
 routing 2 hours 12 minutes at 48.9 GB, above the 40 GiB allowed for a step) and sign-off another 43 minutes; the
 late change and its sign-off (E2, below, also `SIGNOFF PASS`) add about two more hours. Both levels are signed off
-on databases that `make` built, but not by one `make signoff` from a clean checkout, which release 1.0 needs. The RTL was frozen at commit b2c74c1 with the outline (593.622 x
+on databases that `make` built, and `make signoff` on that build folder, with every stage stamped, passed both
+again (S18 and E3, 1 hour 23 minutes), but not one `make signoff` from a clean checkout, which release 1.0 needs. The RTL was frozen at commit b2c74c1 with the outline (593.622 x
 149.310 um, `die_area_um2` 88,633.7, held by the locked limits) and the pin order (`doc/pin_order.rst`); two later RTL
 changes, each with its reason in the design review (F5), give each leaf reader one copy of its drain selects for
 each group of eight entry bits and keep the original registers apart from the copies.
