@@ -298,7 +298,7 @@ Bench and sign-off runs on the RTL:
      - 3.879
      - 3.999
    * - S18 and E3
-     - d64c83c's tree less its picture options, make signoff on the build folder of run 12 and the late change, every stage already stamped
+     - e43bfaf, make signoff on the build folder of run 12 and the late change, every stage already stamped
      - make signoff: clock report, pictures, pin order and views checks, both sign-offs with --record, own checks
      - both PASS (28 and 29 passed), OWN CHECKS PASS, both views checks 18 of 18, exit 0 in 1 hour 23 minutes; runs/signoff.csv unchanged, every figure as S17 and E2
      - 3.879
