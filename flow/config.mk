@@ -72,6 +72,8 @@ export PLACE_DENSITY = 0.62
 # scan enable and the core reset (some 28,000 sinks each), so timing is repaired after it.
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# The scan enable's 29,000 loads get a buffer tree by location before design repair (flow/fanout_tree.tcl)
+export PRE_RESIZE_TCL = $(FLOW_DIR)/fanout_tree.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export SCAN_CHAINS = 16
 

@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 FLOW_SOURCES = $(DESIGN_JSON) $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))" 2>/dev/null)
 FLOORPLAN_HOOKS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/plan.tcl flow/pins.tcl \
 	flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_HOOKS = flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl
+PLACE_HOOKS = flow/config.mk flow/scan_stitch.tcl flow/fanout_tree.tcl flow/place_repair.tcl
 CTS_HOOKS = flow/config_post.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_restitch.tcl flow/clock_nets.tcl \
 	flow/port_registers.tcl
 GLOBAL_ROUTE_HOOKS = flow/config_post.mk flow/grt_pre.tcl flow/grt_post.tcl
@@ -34,6 +34,24 @@ FINAL_HOOKS = flow/config_post.mk flow/final_pre.tcl
 .PHONY: synth floorplan global-place place cts global-route route eco final gds place-report clock-report \
 	final-report flow-clean
 
+# Design and setup repair at placement see the slow corner alone (PLACE_REPAIR_CORNERS). Hold waits
+# for the tree, whose repair and global routing's see both corners again, and every timing update
+# at placement then costs one corner: on run 12's design-repaired placement, setup repair's
+# iterations 100 to 200 took 2.3 minutes with the slow corner alone and 4.2 with both (ten threads).
+PLACE_REPAIR_CORNERS = slow
+
+# Detailed routing takes most of the run and runs alone, so it gets fourteen of the fifteen cores,
+# pinned like the other stages' so that a run repeats. Its memory grows with the routed share of the
+# die, not with threads or tile size (run 12: 41.8 GB after the first pass, 47.7 GB at the peak, on
+# twelve threads; a probe with tiles of 5 gcells read the same 37.9 GB at half the first pass). The
+# router runs with jemalloc (Debian's libjemalloc2), which hands freed pages back: a probe on run 12's
+# database read 14.8 GB at a tenth of the first pass, against 17.0 GB with the C library's allocator.
+# ROUTE_END_ITERATION stops it early for a trial, with violations left; it names its own stamp.
+ROUTE_CORES = 14
+ECO_ROUTE_CORES = 8
+ROUTE_MALLOC = /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+ROUTE_END_ITERATION ?=
+
 # Each stage's stamp is named by a hash of its inputs' content and the previous stage's hash, so a stage is redone
 # when what it reads changes, never because a fresh checkout gave the files new dates.
 STAMPS = $(FLOW_WORK)/stamps
@@ -42,10 +60,10 @@ content_hash = $(shell (echo $(1); cat $(2)) | sha1sum | cut -c1-16)
 SYNTH_HASH := $(call content_hash,synth $(FLOW_ARGS),$(FLOW_SOURCES) constraints/sardonyx_are.sdc flow/config.mk)
 FLOORPLAN_HASH := $(call content_hash,$(SYNTH_HASH),$(FLOORPLAN_HOOKS))
 GLOBAL_PLACE_HASH := $(call content_hash,$(FLOORPLAN_HASH),$(PLACE_HOOKS))
-PLACE_HASH := $(call content_hash,$(GLOBAL_PLACE_HASH),$(PLACE_HOOKS))
+PLACE_HASH := $(call content_hash,$(GLOBAL_PLACE_HASH) $(PLACE_REPAIR_CORNERS),$(PLACE_HOOKS))
 CTS_HASH := $(call content_hash,$(PLACE_HASH),$(CTS_HOOKS))
 GLOBAL_ROUTE_HASH := $(call content_hash,$(CTS_HASH),$(GLOBAL_ROUTE_HOOKS))
-ROUTE_HASH := $(call content_hash,$(GLOBAL_ROUTE_HASH) $(ROUTE_END_ITERATION),$(ROUTE_HOOKS))
+ROUTE_HASH := $(call content_hash,$(GLOBAL_ROUTE_HASH) $(ROUTE_END_ITERATION) $(ROUTE_CORES) $(ROUTE_MALLOC),$(ROUTE_HOOKS))
 ECO_HASH := $(call content_hash,$(ROUTE_HASH) $(if $(filter 1,$(ECO_PHYSICAL)),physical),$(ECO_HOOKS))
 FINAL_HASH := $(call content_hash,$(ECO_HASH),$(FINAL_HOOKS))
 GDS_HASH := $(call content_hash,$(FINAL_HASH),$(FINAL_HOOKS))
@@ -76,7 +94,8 @@ $(STAMPS)/global-place-$(GLOBAL_PLACE_HASH): | $(STAMPS)/floorplan-$(FLOORPLAN_H
 	rm -f $(STAMPS)/global-place-* && touch $@
 
 $(STAMPS)/place-$(PLACE_HASH): | $(STAMPS)/global-place-$(GLOBAL_PLACE_HASH)
-	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS) CORNERS="$(PLACE_REPAIR_CORNERS)" do-3_4_place_resized
+	$(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
 	rm -f $(STAMPS)/place-* && touch $@
 
 $(STAMPS)/cts-$(CTS_HASH): | $(STAMPS)/place-$(PLACE_HASH)
@@ -88,15 +107,10 @@ $(STAMPS)/global-route-$(GLOBAL_ROUTE_HASH): | $(STAMPS)/cts-$(CTS_HASH)
 	$(ORFS) do-5_1_grt
 	rm -f $(STAMPS)/global-route-* && touch $@
 
-# Detailed routing takes most of the run, so it gets more threads, pinned like the other stages'
-# so that a run repeats. At 13 threads a first pass of run 5 peaked at 47.5 GB.
-# ROUTE_END_ITERATION stops it early for a trial, with violations left; it names its own stamp.
-ROUTE_CORES = 12
-ECO_ROUTE_CORES = 8
-ROUTE_END_ITERATION ?=
 $(STAMPS)/route-$(ROUTE_HASH): | $(STAMPS)/global-route-$(GLOBAL_ROUTE_HASH)
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) $(if $(ROUTE_END_ITERATION),DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)) \
-		do-5_2_route
+	test -f $(ROUTE_MALLOC) || { echo "Route: $(ROUTE_MALLOC) missing (apt-get install libjemalloc2)"; exit 1; }
+	LD_PRELOAD=$(ROUTE_MALLOC) $(ORFS) NUM_CORES=$(ROUTE_CORES) \
+		$(if $(ROUTE_END_ITERATION),DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)) do-5_2_route
 	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_drt.odb
 	rm -f $(STAMPS)/route-* && touch $@
 
