@@ -25,10 +25,10 @@ eco-bench: eco-sources
 # cones that differ from release 1.0's netlist, and eco/late_change.tcl puts the patched cones into
 # the routed database in place of the changed ones. Each step leaves a stamp named by its inputs' content,
 # as the flow's stages do, so a stopped run goes on from the last step that finished.
-ECO_START_DB ?= build/flow/results/asap7/sardonyx_are/base/6_final.odb
+ECO_START_DB ?= $(FLOW_RESULTS)/6_final.odb
 ECO_START_SDC ?= $(dir $(ECO_START_DB))6_final.sdc
 ECO_FROZEN_NETLIST ?= $(dir $(ECO_START_DB))1_2_yosys.v
-ECO_WORK ?= build/flow_eco
+ECO_WORK ?= $(FLOW_WORK)_eco
 ECO_DESIGN_JSON ?= eco/design_eco.json
 ECO_CORES = 8
 ECO_WINDOW_UM = 10
@@ -61,7 +61,7 @@ LATE_SYNTH_HASH := $(call content_hash,late $(ECO_DESIGN_JSON),$(ECO_DESIGN_JSON
 LATE_CONES_HASH := $(call content_hash,$(LATE_SYNTH_HASH),eco/late_cones.py $(ECO_FROZEN_NETLIST))
 LATE_START_HASH := $(call content_hash,$(LATE_CONES_HASH),flow/eco_extract.tcl $(ECO_START_DB) $(ECO_START_SDC))
 LATE_CHANGE_HASH := $(call content_hash,$(LATE_START_HASH),eco/late_change.tcl eco/late_spef.py)
-LATE_ROUTE_HASH := $(call content_hash,$(LATE_CHANGE_HASH),eco/late_route.tcl eco/late_merge.tcl eco/late_wires.tcl)
+LATE_ROUTE_HASH := $(call content_hash,$(LATE_CHANGE_HASH) $(ROUTE_MALLOC),eco/late_route.tcl eco/late_merge.tcl eco/late_wires.tcl)
 LATE_REPAIR_HASH := $(call content_hash,$(LATE_ROUTE_HASH),flow/eco.tcl flow/eco_extract.tcl flow/clock_nets.tcl \
 	flow/port_registers.tcl)
 LATE_GDS_HASH := $(call content_hash,$(LATE_REPAIR_HASH),eco/late_report.tcl flow/config_post.mk flow/final_pre.tcl)
@@ -107,9 +107,11 @@ $(ECO_STAMPS)/late-change-$(LATE_CHANGE_HASH): | $(ECO_STAMPS)/late-start-$(LATE
 # eco/late_route.tcl) is run again with that net's wire taken off in the window; one that stops on a
 # kept net that the router moved (DRT-0206, DRT-0255, naming the net) with that net standing; one that
 # stops so on a net already listed, in pass N, with passes 0 to N-1, since the router repeats itself at
-# a fixed thread count. At most ECO_ROUTE_TRIES sessions a group.
+# a fixed thread count. At most ECO_ROUTE_TRIES sessions a group. The router runs with jemalloc, as
+# the flow's detailed routing does (flow/flow.mk).
 LATE_ROUTE_LOG = $(ECO_LOGS)/5_2_late_route_$$group.log
 $(ECO_STAMPS)/late-route-$(LATE_ROUTE_HASH): | $(ECO_STAMPS)/late-change-$(LATE_CHANGE_HASH)
+	test -f $(ROUTE_MALLOC) || { echo "Route: $(ROUTE_MALLOC) missing (apt-get install libjemalloc2)"; exit 1; }
 	if ! ls $(ECO_STAMPS)/late-group-$(LATE_ROUTE_HASH)-* > /dev/null 2>&1; then \
 		rm -f $(ECO_STAMPS)/late-group-* $(ECO_RESULTS)/5_2_late_wires_*.tcl $(ECO_RESULTS)/5_2_late_routed_*.odb \
 			$(ECO_RESULTS)/5_2_late_groups.txt $(ECO_RESULTS)/5_2_late_frozen_*.txt \
@@ -120,7 +122,7 @@ $(ECO_STAMPS)/late-route-$(LATE_ROUTE_HASH): | $(ECO_STAMPS)/late-change-$(LATE_
 		if [ ! -f $(ECO_STAMPS)/late-group-$(LATE_ROUTE_HASH)-$$group ]; then \
 			passes=$(ECO_ROUTE_ITERATIONS); tries=1; frozen=$(ECO_RESULTS)/5_2_late_frozen_$$group.txt; \
 			unwired=$(ECO_RESULTS)/5_2_late_unwired_$$group.txt; \
-			until $(LATE_ORFS) run RUN_SCRIPT=eco/late_route.tcl RUN_LOG_NAME_STEM=5_2_late_route_$$group \
+			until LD_PRELOAD=$(ROUTE_MALLOC) $(LATE_ORFS) run RUN_SCRIPT=eco/late_route.tcl RUN_LOG_NAME_STEM=5_2_late_route_$$group \
 					LATE_CHANGE_GROUP=$$group LATE_CHANGE_ROUTE_ITERATIONS=$$passes; do \
 				tries=$$((tries + 1)); [ $$tries -le $(ECO_ROUTE_TRIES) ] || exit 1; \
 				net=$$(grep -o 'checkConnectivity break, net [^ ]*\|cannot find path of net [^ ]*' $(LATE_ROUTE_LOG) | \
@@ -183,9 +185,13 @@ eco-views: late-eco
 
 # Sign-off of the ECO revision against the closed database that it started from. The run table
 # (runs/signoff.csv) holds the ECO revision's figures in rows of their own (sardonyx_are_eco), which
-# sign-off's record check compares against, so this run is recorded too.
+# sign-off's record check compares against, so this run is recorded too. eco-signoff-run is the
+# sign-off alone, for make signoff, which has built the views before it.
 eco-signoff: eco-views
+	$(MAKE) --no-print-directory eco-signoff-run
+endif
+.PHONY: eco-signoff-run
+eco-signoff-run:
 	signoff run $(ECO_SIGNOFF_CONFIG) -D flow=$(notdir $(ECO_WORK)) -D start=$(ECO_START_DB) --record \
 		--out build/signoff_eco/sardonyx_are
-endif
 
