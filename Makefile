@@ -51,14 +51,15 @@ check-placed: place
 # Every stage to GDS, the closed block's views, its sign-off and the own checks, then the late change
 # on the closed database with its views and sign-off; hours, outside CI. The ECO's part runs in a make
 # of its own, whose stage hashes read the closed database once it exists.
-# The closed block's reports, views, sign-off and own checks run beside the late change and its views,
-# which only read the closed database; the ECO revision's sign-off follows both, since each sign-off
-# writes its rows of runs/signoff.csv. Both branches run to their end whatever the other does.
+# The closed block's reports, views, sign-off and own checks run beside the late change, which only
+# reads the closed database. The ECO revision's sign-off follows both, since each sign-off writes its
+# rows of runs/signoff.csv, and its views are built and read back beside it. Each pair runs to its end
+# whatever the other does.
 .PHONY: signoff signoff-closed signoff-late
 signoff: gds
 	status=0; \
 	$(MAKE) --no-print-directory --keep-going -j2 signoff-closed signoff-late || status=1; \
-	$(MAKE) --no-print-directory eco-signoff-run || status=1; \
+	$(MAKE) --no-print-directory --keep-going -j2 eco-views eco-signoff-run || status=1; \
 	exit $$status
 
 signoff-closed: clock-report pictures pin-order-check views-check
@@ -68,7 +69,7 @@ signoff-closed: clock-report pictures pin-order-check views-check
 	exit $$status
 
 signoff-late:
-	$(MAKE) --no-print-directory eco-views
+	$(MAKE) --no-print-directory late-eco
 
 # Pin order page for the neighbors
 # Pins are placed with the floorplan and never move after it, so the page is written from global placement.
