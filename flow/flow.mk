@@ -23,8 +23,8 @@ FLOW_SOURCES = $(DESIGN_JSON) $(shell python3 -c "import json; print(' '.join(js
 FLOORPLAN_HOOKS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/plan.tcl flow/pins.tcl \
 	flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_HOOKS = flow/config.mk flow/scan_stitch.tcl flow/fanout_tree.tcl flow/place_repair.tcl
-CTS_HOOKS = flow/config_post.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_restitch.tcl flow/clock_nets.tcl \
-	flow/port_registers.tcl
+CTS_HOOKS = flow/config_post.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_reports.tcl flow/cts_hold.tcl \
+	flow/scan_restitch.tcl flow/clock_nets.tcl flow/port_registers.tcl
 GLOBAL_ROUTE_HOOKS = flow/config_post.mk flow/grt_pre.tcl flow/grt_post.tcl
 ROUTE_HOOKS = flow/config_post.mk
 ECO_HOOKS = flow/config_post.mk flow/clock_nets.tcl flow/port_registers.tcl flow/eco_extract.tcl flow/eco_clock.tcl \
@@ -61,7 +61,7 @@ SYNTH_HASH := $(call content_hash,synth $(FLOW_ARGS),$(FLOW_SOURCES) constraints
 FLOORPLAN_HASH := $(call content_hash,$(SYNTH_HASH),$(FLOORPLAN_HOOKS))
 GLOBAL_PLACE_HASH := $(call content_hash,$(FLOORPLAN_HASH),$(PLACE_HOOKS))
 PLACE_HASH := $(call content_hash,$(GLOBAL_PLACE_HASH) $(PLACE_REPAIR_CORNERS),$(PLACE_HOOKS))
-CTS_HASH := $(call content_hash,$(PLACE_HASH),$(CTS_HOOKS))
+CTS_HASH := $(call content_hash,$(PLACE_HASH) $(PLACE_REPAIR_CORNERS),$(CTS_HOOKS))
 GLOBAL_ROUTE_HASH := $(call content_hash,$(CTS_HASH),$(GLOBAL_ROUTE_HOOKS))
 ROUTE_HASH := $(call content_hash,$(GLOBAL_ROUTE_HASH) $(ROUTE_END_ITERATION) $(ROUTE_CORES) $(ROUTE_MALLOC),$(ROUTE_HOOKS))
 ECO_HASH := $(call content_hash,$(ROUTE_HASH) $(if $(filter 1,$(ECO_PHYSICAL)),physical),$(ECO_HOOKS))
@@ -98,8 +98,14 @@ $(STAMPS)/place-$(PLACE_HASH): | $(STAMPS)/global-place-$(GLOBAL_PLACE_HASH)
 	$(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
 	rm -f $(STAMPS)/place-* && touch $@
 
+# The tree and its setup repair see the slow corner alone, as placement's repair does; hold is
+# repaired in a session of its own with both corners (flow/cts_hold.tcl).
 $(STAMPS)/cts-$(CTS_HASH): | $(STAMPS)/place-$(PLACE_HASH)
-	$(ORFS) do-4_1_cts do-4_cts
+	$(ORFS) CORNERS="$(PLACE_REPAIR_CORNERS)" CTS_HOLD_SESSION=1 do-4_1_cts
+	cp $(FLOW_RESULTS)/4_1_cts.odb $(FLOW_RESULTS)/4_1_cts_setup.odb
+	$(ORFS) run RUN_SCRIPT=flow/cts_hold.tcl RUN_LOG_NAME_STEM=4_2_cts_hold
+	grep -qx 'CTS: wrote 4_1_cts.odb' $(FLOW_LOGS)/4_2_cts_hold.log
+	$(ORFS) do-4_cts
 	rm -f $(STAMPS)/cts-* && touch $@
 
 # Global routing writes the congestion picture (flow/grt_post.tcl)
