@@ -25,7 +25,7 @@ FLOORPLAN_HOOKS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/plan
 PLACE_HOOKS = flow/config.mk flow/scan_stitch.tcl flow/fanout_tree.tcl flow/place_repair.tcl
 CTS_HOOKS = flow/config_post.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_reports.tcl flow/cts_hold.tcl \
 	flow/scan_restitch.tcl flow/clock_nets.tcl flow/port_registers.tcl
-GLOBAL_ROUTE_HOOKS = flow/config_post.mk flow/grt_pre.tcl flow/grt_post.tcl
+GLOBAL_ROUTE_HOOKS = flow/config_post.mk flow/grt_pre.tcl flow/grt_post.tcl flow/grt_hold.tcl
 ROUTE_HOOKS = flow/config_post.mk
 ECO_HOOKS = flow/config_post.mk flow/clock_nets.tcl flow/port_registers.tcl flow/eco_extract.tcl flow/eco_clock.tcl \
 	flow/eco_repair.tcl flow/eco_route.tcl flow/eco.tcl
@@ -62,7 +62,7 @@ FLOORPLAN_HASH := $(call content_hash,$(SYNTH_HASH),$(FLOORPLAN_HOOKS))
 GLOBAL_PLACE_HASH := $(call content_hash,$(FLOORPLAN_HASH),$(PLACE_HOOKS))
 PLACE_HASH := $(call content_hash,$(GLOBAL_PLACE_HASH) $(PLACE_REPAIR_CORNERS),$(PLACE_HOOKS))
 CTS_HASH := $(call content_hash,$(PLACE_HASH) $(PLACE_REPAIR_CORNERS),$(CTS_HOOKS))
-GLOBAL_ROUTE_HASH := $(call content_hash,$(CTS_HASH),$(GLOBAL_ROUTE_HOOKS))
+GLOBAL_ROUTE_HASH := $(call content_hash,$(CTS_HASH) $(PLACE_REPAIR_CORNERS),$(GLOBAL_ROUTE_HOOKS))
 ROUTE_HASH := $(call content_hash,$(GLOBAL_ROUTE_HASH) $(ROUTE_END_ITERATION) $(ROUTE_CORES) $(ROUTE_MALLOC),$(ROUTE_HOOKS))
 ECO_HASH := $(call content_hash,$(ROUTE_HASH) $(if $(filter 1,$(ECO_PHYSICAL)),physical),$(ECO_HOOKS))
 FINAL_HASH := $(call content_hash,$(ECO_HASH),$(FINAL_HOOKS))
@@ -108,9 +108,15 @@ $(STAMPS)/cts-$(CTS_HASH): | $(STAMPS)/place-$(PLACE_HASH)
 	$(ORFS) do-4_cts
 	rm -f $(STAMPS)/cts-* && touch $@
 
-# Global routing writes the congestion picture (flow/grt_post.tcl)
+# Global routing writes the congestion picture (flow/grt_post.tcl). Its repairs of slew, capacitance
+# and setup see the slow corner alone, and hold at the fast corner is repaired in a session of its own
+# on the routed result (flow/grt_hold.tcl).
 $(STAMPS)/global-route-$(GLOBAL_ROUTE_HASH): | $(STAMPS)/cts-$(CTS_HASH)
-	$(ORFS) do-5_1_grt
+	$(ORFS) CORNERS="$(PLACE_REPAIR_CORNERS)" do-5_1_grt
+	cp $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt_setup.odb
+	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_1_grt_setup.sdc
+	$(ORFS) run RUN_SCRIPT=flow/grt_hold.tcl RUN_LOG_NAME_STEM=5_1_grt_hold
+	grep -qx 'GRT: wrote 5_1_grt.odb' $(FLOW_LOGS)/5_1_grt_hold.log
 	rm -f $(STAMPS)/global-route-* && touch $@
 
 $(STAMPS)/route-$(ROUTE_HASH): | $(STAMPS)/global-route-$(GLOBAL_ROUTE_HASH)
