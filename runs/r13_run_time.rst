@@ -1,0 +1,110 @@
+Run 13: where the hours went, and the stages made shorter
+==========================================================
+
+Run 12 took about nine hours of stages and the late change and both sign-offs about three more, against the six
+hours in which one ``make signoff`` from a clean checkout must end (closure class 5). This record holds the probes
+that found where the time goes, what changed in the flow because of them, and run 13, the whole flow again from a
+clean build folder (``build/flow13``) on commit e6d86ab's stages, to measure the result. Figures are the logs' own
+lines; probes ran on copies of run 12's databases in folders of their own.
+
+Placement
+---------
+
+Run 12's placement stage (``3_4_place_resized``) took 2 hours 16 minutes: design repair 2,470 s (8,198 buffers in
+2,222 nets) and setup repair 5,627 s (3,300 iterations from -522.4 ps). Its CPU time showed 6,554 s in the kernel.
+
+* Design repair with one and with four threads reached each row of its progress table at the same second, and both
+  stood for over five minutes near row 94,000 of 105,754 nets. It works one net at a time, and the slow nets are the
+  large ones: the scan enable (``net360`` after the port buffer) has 29,340 pins, the next largest 844.
+* ``flow/fanout_tree.tcl`` builds a tree for that net before design repair: the loads are split by location, halving
+  the longer side of their box, into groups of at most 32 under a BUFx4f, and those in groups of at most 12 under a
+  BUFx8, four levels and 1,170 buffers in all, in one second. On run 12's global placement design repair then took
+  274 s (two threads; 7,675 buffers) and setup slack after it was the same -522.44 ps. The scan enable's setup is a
+  false path in the flow and sign-off holds it constant in both modes, so the tree is judged by slew, capacitance and
+  hold alone, like the rest.
+* Setup repair on that result, iterations 0 to 300: 34 a minute on two threads and 44 on ten. With the slow corner
+  alone (the flow reads the slow and fast corners in every stage), iterations 100 to 200 took 2.3 minutes against
+  4.2 with both. Neither repair at placement looks at hold, so the placement stage now reads the slow corner only
+  (``PLACE_REPAIR_CORNERS``); the tree and global routing see both again.
+
+Run 13's placement, with both changes (``make place``, ten threads):
+
+.. code-block:: text
+
+    stage                    run 12      run 13
+    synthesis                4.0 min     2.0 min
+    floorplan                2.1 min     1.0 min
+    global placement         6.0 min     4.2 min
+    3_4 design repair        2,470 s     169 s     (7,851 buffers in 2,222 nets)
+    3_4 setup repair         5,627 s     2,106 s   (3,300 iterations each; +0.05 and +0.03 ps)
+    3_4 in all               2 h 16 min  38.3 min
+    detailed placement       1.9 min     1.1 min
+    synthesis to placement   2 h 31 min  47.2 min
+
+``make place-report`` (both corners, ideal clocks): 109,954 cells, utilization 54.6%, SLVT 7.2%, worst slack
+-8.16 ps and TNS -73.87 ps (run 12: -10.60 and -97.44 ps), the misses on leaf reader p4's queue registers (12
+endpoints), two leaf reader p3 to tree paths, five in the tree and two in leaf reader p2.
+
+Detailed routing's memory
+-------------------------
+
+Run 12's detailed routing peaked at 48.9 GB (the router's own 47.7 GB), above the 40 GiB allowed for one step. Its
+memory rose with the routed share of the die through the first pass: 17.0 GB at 10%, 33.8 GB at 20%, 37.8 GB at
+50%, 41.8 GB at the end of the pass. Two probes on run 12's global routing, twelve threads, each stopped in its first
+pass:
+
+* Tiles of 5 gcells instead of 7 in the passes that rip up everything (the router's single-step mode with its own
+  schedule otherwise): 20.4 GB at 10%, 33.0 GB at 30%, 37.9 GB at 50%, as with 7. The router keeps up to 1,024
+  tiles' work before committing it, so smaller tiles were expected to lower the peak; they did not.
+* jemalloc in place of the C library's allocator (``LD_PRELOAD``): 14.8 GB at 10% of the first pass against 17.0
+  GB; the probe was stopped there.
+
+The router now runs with jemalloc, on fourteen threads since it runs alone (``flow/flow.mk``); run 13's detailed
+routing is its first full measure.
+
+Clock tree
+----------
+
+Run 13's tree stage (``make cts``, ten threads, with a probe beside it) took 22.4 minutes at 3.9 GB (run 12: 41.6
+minutes beside other work): repair 1,176 s, setup ending at +20.08 ps (its margin met; run 12 +2.60 ps) and hold at
++6.84 ps under its 15 ps margin, with 5,217 hold cells (run 12: 5,373):
+
+.. code-block:: text
+
+    Hold buffers before logic                      2018
+    Hold buffers before register data or enable     300
+    Hold buffers before scan input                 2399
+    Hold buffers before SRAM pin                    500
+    Port registers after repair: 601 port registers from -20.6 to +36.1 ps of the mean late arrival 706.5 ps
+
+Two probes on run 12's placement, four threads each, beside run 13, timed the tree's repair. As the flow ran it, the
+stage took 32 minutes, of which setup repair took 26 (ending at +2.60 ps, as in run 12) and hold repair 2.6, with
+run 12's 5,373 hold cells, hold +9.64 ps and port registers from -21.2 to +31.0 ps of the mean arrival, so the probe
+repeated run 12 exactly. With the tree and its setup repair in a session with the slow corner alone and hold
+repaired in a session of its own with both corners (``flow/cts_hold.tcl``), the first session took 13.3 minutes
+(setup repair 663 s, ending at +20.08 ps) and the second 5.8, with the same 5,373 hold cells, hold +9.64 ps and
+port registers. The flow now builds the tree so (commit 99f9fa2), from run 14 on.
+
+Global routing
+--------------
+
+Run 13's global routing (``make global-route``, ten threads, with a probe beside it) took 52.4 minutes at 6.0 GB
+(run 12: 74.6 minutes beside other work): pin access 5.1 minutes, the first route 1.8 minutes, slew repair 546 s
+(896 buffers in 460 nets), setup and hold repair 2,088 s (1,683 endpoints under the 30 ps margin, 159 buffers, 1,177
+cells resized; 543 hold endpoints, 110 hold buffers). No overflow at any route (24.51% of the resource used,
+1,629,937 um of wire). ``make grt-report``, slow corner, ``func``:
+
+.. code-block:: text
+
+    Global routing: 121592 cells without taps and SRAMs, 5793 of them hold cells
+    Global routing: setup worst slack 21.734614195328998 ps over 0 endpoints
+    Global routing: hold worst slack 14.474949075023755 ps over 0 endpoints
+
+So run 13 reaches detailed routing 16 ps better in setup than run 12 (+5.30 ps), with 206 fewer hold cells.
+
+A probe on run 12's tree (four threads, beside run 13) split the stage as the tree's was split: the stage with the
+slow corner alone took 37.8 minutes (pin access 10.9 minutes on four threads, slew repair 512 s, setup repair
+913 s from 1,610 endpoints, hold at the slow corner 14 endpoints and 30 buffers) and the hold session with both
+corners 3.6 minutes (``flow/grt_hold.tcl``: the global routes read back from the database, 497 hold endpoints, 608
+hold buffers, the changed nets routed incrementally). It ended at setup +6.13 ps and hold +12.74 ps, against run
+12's +5.30 and +14.48 ps in 74.6 minutes. The flow routes so from run 14 on (commit ff3e83f).

@@ -30,7 +30,9 @@ took about nine hours of stages (placement about 2 hours, tree 35 minutes, globa
 routing 2 hours 12 minutes at 48.9 GB, above the 40 GiB allowed for a step) and sign-off another 43 minutes; the
 late change and its sign-off (E2, below, also `SIGNOFF PASS`) add about two more hours. Both levels are signed off
 on databases that `make` built, and `make signoff` on that build folder, with every stage stamped, passed both
-again (S18 and E3, 1 hour 23 minutes), but not one `make signoff` from a clean checkout, which release 1.0 needs. The RTL was frozen at commit b2c74c1 with the outline (593.622 x
+again (S18 and E3, 1 hour 23 minutes), but not one `make signoff` from a clean checkout, which release 1.0 needs.
+The flow has since been made shorter stage by stage (run 13 and the probes in `runs/r13_run_time.rst`, under Known
+weaknesses below); no sign-off has run on those stages yet, so S17 and E2 stay the signed-off databases. The RTL was frozen at commit b2c74c1 with the outline (593.622 x
 149.310 um, `die_area_um2` 88,633.7, held by the locked limits) and the pin order (`doc/pin_order.rst`); two later RTL
 changes, each with its reason in the design review (F5), give each leaf reader one copy of its drain selects for
 each group of eight entry bits and keep the original registers apart from the copies.
@@ -76,15 +78,24 @@ through `make` on commits aa70d3f to 93148ea with a few stamps and lists made by
 the scan chain flush and X-reset own checks pass on its netlist. E1, the same run without `--record`, failed only on
 the record check, since the run table had no rows for the ECO revision yet.
 
-Known weaknesses: placement takes 1 hour 39 minutes to 2 hours 16 minutes (slew and setup repair), the tree 29 to 42
-minutes, global routing 73 to 75 and detailed routing about 3 hours at up to 48 GB, and a whole sign-off about an
-hour at up to 20 GB, so `make signoff` is far from the 6 hours that it must fit in. The detailed router's memory
-follows the die rather than the thread count or the work: 17.3 GB at 10% of the first pass on twelve threads with
-every net to route, 20.6 GB at the same point on eight threads with two nets; in a window of the database cut down
-to 8,300 to 9,100 um2 it took 7.9 to 13.3 GB, and 27.4 GB in the late change's window of long nets (287 x 99 um). The
-late change's route took about 31 minutes in three windows, over the 20 minutes that the closure asks for an ECO
-route; synthesis, the cone search and the edit took about 15 minutes before it, the flavor repair, fill and GDS
-about 16 after it. The cell count is about two and a half times the requirement's estimate of 50,000 (the specification,
+Known weaknesses: run time. Run 12's stages took about nine hours; run 13 (`runs/r13_run_time.rst`), the same
+design from a clean build folder on commit e6d86ab's stages, took 47 minutes from synthesis to placement (run 12:
+2 hours 31 minutes; the scan enable's 29,339 loads now get a buffer tree by location before design repair, and
+placement's repairs see the slow corner alone), 22 minutes for the tree and 52 for global routing, and reached
+global routing at setup +21.7 ps and hold +14.5 ps with no overflow. Later commits split the tree and global
+routing as placement is split (setup with the slow corner, hold in a session of its own with both corners), which on
+run 12's databases took the tree from 32 to 19 minutes and global routing from 75 to 41 (four-thread probes), and
+run the closed block's sign-off beside the late change in `make signoff`; no run has had those stages yet. Detailed
+routing took run 12 2 hours 12 minutes at 48.9 GB, above the 40 GiB allowed for one step. Its memory follows the
+routed share of the die, not the thread count or the tile size (a probe with tiles of 5 gcells read the same 37.9 GB
+at half the first pass); jemalloc read 14.8 GB at a tenth of the first pass where the C library's allocator read
+17.0, and the router now runs with it on fourteen threads (run 13's detailed routing is its first full measure). In a
+window of the database cut down to 8,300 to 9,100 um2 the router took 7.9 to 13.3 GB, and 27.4 GB in the late
+change's window of long nets (287 x 99 um). The late change's route took about 31 minutes in three windows, over the
+20 minutes that the closure asks for an ECO route; a schedule of one sweep followed by the router's marker passes
+took longer in its second window (12.4 against 8.9 minutes, and 918 kept nets moved against 134), so the router's
+own schedule stays. Synthesis, the cone search and the edit took about 15 minutes before the route, the flavor
+repair, fill and GDS about 16 after it. The cell count is about two and a half times the requirement's estimate of 50,000 (the specification,
 Size): 109,097 synthesized and 120,940 placed in S17's database (run 11: 109,359 and 121,586), against the locked planned size of 100,000 for
 synthesized cells (at most 1.5 times). Sign-off counts each SRAM's Liberty power and the 3 mW of the locked limits,
 about 6 mW each, against the requirement's 3 mW. The throughput figures meet the locked goals of 3.8 and 3.95
@@ -139,7 +150,9 @@ three are equivalent and one (97, the skid register's valid held high) only shif
 
 The project needs the machine's `signoff` command (the sign-off tool, configured in `signoff/`), OpenROAD and
 OpenROAD-flow-scripts (`FLOW_HOME`, default `/opt/orfs/flow`) with its ASAP7 platform, Yosys with `read_slang`,
-Verilator, Icarus Verilog, OpenSTA, KLayout, ImageMagick (for the pictures) and Python 3 with pytest and NumPy. Only SIGNOFF PASS from `signoff` counts as signed
+Verilator, Icarus Verilog, OpenSTA, KLayout, ImageMagick (for the pictures), Python 3 with pytest and NumPy, and
+jemalloc (Debian's `libjemalloc2`), which detailed routing and the late change's window routes load in place of the
+C library's allocator (`make route` stops if it is missing). Only SIGNOFF PASS from `signoff` counts as signed
 off.
 
 ## Building and testing
@@ -163,10 +176,12 @@ change's stage stamps. `make -n` on these targets runs the recipes that call `ma
 benches, and `make check-placed` holds the legalized placement to the floorplan plan. A stage is redone when the
 content of its inputs changes.
 
-`make signoff` rebuilds every stage from a clean checkout to GDS, writes the clock tree figures, the layout picture
-and the pin order page, builds and reads back the hand-off views, runs the whole `signoff run` and then the own checks (`scripts/own_checks.sh`: scan shift through every
-chain, the four-state reset simulation, the Vt share, the floorplan check on the final layout and the latency
-bench), and then the late change on the closed database with its views and sign-off (`make eco-signoff`). It takes hours and runs outside CI. Its `signoff run --record` writes `runs/signoff.csv`, which the next
+`make signoff` rebuilds every stage from a clean checkout to GDS. Then two branches run side by side: the closed
+block's clock tree figures, layout picture, pin order check, hand-off views (built and read back), the whole
+`signoff run` and the own checks (`scripts/own_checks.sh`: scan shift through every chain, the four-state reset
+simulation, the Vt share, the floorplan check on the final layout and the latency bench); and the late change on
+the closed database (`make late-eco`, in `FLOW_WORK` with `_eco` appended). The ECO revision's sign-off follows,
+beside its views. It takes hours and runs outside CI. Its `signoff run --record` writes `runs/signoff.csv`, which the next
 whole run compares against, and `make pictures` writes the pictures in `doc/images/`.
 
 Build products go to `build/`.
