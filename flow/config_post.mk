@@ -26,6 +26,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 
+# Detailed routing: the router's own schedule. Given ROUTE_TILE_GCELLS (make's command line), flow/route.tcl
+# runs that schedule with tiles of that many gcells in its passes that rip up everything. With 5 on run
+# 13's global routing the first pass peaked at 39.4 GB against 43.3 GB with the router's 7, but left
+# 65,125 markers against 47,023 and took about a fifth longer, so the router's own tiles stay.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl
 

@@ -25,7 +25,7 @@ FLOORPLAN_HOOKS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/plan
 PLACE_HOOKS = flow/config.mk flow/scan_stitch.tcl flow/fanout_tree.tcl flow/place_repair.tcl
 CTS_HOOKS = flow/config_post.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_reports.tcl flow/cts_hold.tcl \
 	flow/scan_restitch.tcl flow/clock_nets.tcl flow/port_registers.tcl
-GLOBAL_ROUTE_HOOKS = flow/config_post.mk flow/grt_pre.tcl flow/grt_post.tcl flow/grt_hold.tcl
+GLOBAL_ROUTE_HOOKS = flow/config_post.mk flow/route.tcl flow/grt_pre.tcl flow/grt_post.tcl flow/grt_hold.tcl
 ROUTE_HOOKS = flow/config_post.mk
 ECO_HOOKS = flow/config_post.mk flow/clock_nets.tcl flow/port_registers.tcl flow/eco_extract.tcl flow/eco_clock.tcl \
 	flow/eco_repair.tcl flow/eco_route.tcl flow/eco.tcl
@@ -51,6 +51,8 @@ ROUTE_CORES = 14
 ECO_ROUTE_CORES = 8
 ROUTE_MALLOC = /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 ROUTE_END_ITERATION ?=
+# ROUTE_TILE_GCELLS (unset) gives the router tiles of that many gcells where it rips up everything (flow/route.tcl)
+ROUTE_TILE_GCELLS ?=
 
 # Each stage's stamp is named by a hash of its inputs' content and the previous stage's hash, so a stage is redone
 # when what it reads changes, never because a fresh checkout gave the files new dates.
@@ -63,7 +65,7 @@ GLOBAL_PLACE_HASH := $(call content_hash,$(FLOORPLAN_HASH),$(PLACE_HOOKS))
 PLACE_HASH := $(call content_hash,$(GLOBAL_PLACE_HASH) $(PLACE_REPAIR_CORNERS),$(PLACE_HOOKS))
 CTS_HASH := $(call content_hash,$(PLACE_HASH) $(PLACE_REPAIR_CORNERS),$(CTS_HOOKS))
 GLOBAL_ROUTE_HASH := $(call content_hash,$(CTS_HASH) $(PLACE_REPAIR_CORNERS),$(GLOBAL_ROUTE_HOOKS))
-ROUTE_HASH := $(call content_hash,$(GLOBAL_ROUTE_HASH) $(ROUTE_END_ITERATION) $(ROUTE_CORES) $(ROUTE_MALLOC),$(ROUTE_HOOKS))
+ROUTE_HASH := $(call content_hash,$(GLOBAL_ROUTE_HASH) $(ROUTE_END_ITERATION) $(ROUTE_TILE_GCELLS) $(ROUTE_CORES) $(ROUTE_MALLOC),$(ROUTE_HOOKS))
 ECO_HASH := $(call content_hash,$(ROUTE_HASH) $(if $(filter 1,$(ECO_PHYSICAL)),physical),$(ECO_HOOKS))
 FINAL_HASH := $(call content_hash,$(ECO_HASH),$(FINAL_HOOKS))
 GDS_HASH := $(call content_hash,$(FINAL_HASH),$(FINAL_HOOKS))

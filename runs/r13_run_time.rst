@@ -108,3 +108,65 @@ slow corner alone took 37.8 minutes (pin access 10.9 minutes on four threads, sl
 corners 3.6 minutes (``flow/grt_hold.tcl``: the global routes read back from the database, 497 hold endpoints, 608
 hold buffers, the changed nets routed incrementally). It ended at setup +6.13 ps and hold +12.74 ps, against run
 12's +5.30 and +14.48 ps in 74.6 minutes. The flow routes so from run 14 on (commit ff3e83f).
+
+Detailed routing
+----------------
+
+Run 13's detailed routing (``make route``, fourteen threads, jemalloc, the machine otherwise nearly idle) took 1 hour
+48.5 minutes at 44.4 GB resident (the router's own peak 43.3 GB; run 12: 2 hours 11.5 minutes at 48.9 and 47.7 GB
+on twelve threads) and ended with no violation:
+
+.. code-block:: text
+
+    pass        0       1      2      3    4   5   6   7
+    markers     47,023  4,693  2,845  64   4   2   2   0
+    minutes     25.6    35.9   21.5   11.3 3.4 1.3 1.3 4.2
+    (run 12)    35.0    45.7   25.2   12.7 2.2 1.1 ...
+
+With jemalloc the router's memory falls between its batches of tiles and rises within them: 16.6 GB at 10% of the
+first pass, 8.3 GB at 20%, 31.5 GB at 40%, 9.6 GB at 70%, 38.2 GB at 90% and 8.9 GB at its end, so the peak is the
+work of one batch of up to 1,024 tiles, not a growth over the run. Its peak came in the first pass; the second,
+which had raised run 12 to 47.7 GB, stayed under it. The step is still 1.4 GB above the 40 GiB (42.9 GB) allowed.
+
+Flavor ECO, fill, final report and GDS
+--------------------------------------
+
+The routed database read setup +11.37 ps at SS in ``func`` on its extracted wires before any ECO (run 12: -0.107
+ps), and hold -9.87 ps on 4 endpoints in the flow's mode, whose port paths are held 25 ps beyond the interface (run
+12: -7.95 ps on 6, which sign-off read at +8.5 ps). ``make eco`` (about 6 minutes) swapped no cell for setup and 223
+launching registers of scan hops one flavor slower, took back its other hold pass (which would have left a setup
+miss), and left 8,955 of 121,541 cells SL (7.37%). ``make final`` and ``make gds`` followed (about 14 minutes),
+finished at 05:58, 4 hours 21 minutes after synthesis started at 01:37, with probes beside every stage and each
+stage started by hand after the one before.
+
+Stage times of run 13, each from its own log (``Elapsed time``) or the make log:
+
+.. code-block:: text
+
+    stage                      run 13                    run 12
+    synthesis to placement     47.2 min, 2.0 GB          2 h 31 min
+    tree                       22.4 min, 3.9 GB          41.6 min
+    global routing             52.4 min, 6.0 GB          74.6 min
+    detailed routing           1 h 48.5 min, 44.4 GB     2 h 11.5 min, 48.9 GB
+    flavor ECO                 about 6 min               6.7 min
+    fill, final report, GDS    about 14 min              about 14 min
+    synthesis to GDS           4 h 10 min of stages      about 7 h of stages
+
+Sign-off S19
+------------
+
+``signoff run signoff/sardonyx_are.toml -D flow=flow13 --record`` started on run 13's database at 05:59, beside the
+last quarter of a routing probe. By 06:20 it had passed lock, size, structure, coverage, placement, design, bench,
+equivalence, crossings, mutants, grid, gate-level simulation, LVS, macros, RTL, electrical, parasitics, power and
+corners, with antenna, rebuilt and frozen not applicable, and failed slack on one scan hop in both modes:
+
+.. code-block:: text
+
+    fail hold/func/SS: -0.007163 ns (at least 0), u_formatter.u_window_writer.g_row[2].row[12]$_DFF_P_/QN
+         to u_leaf_reader_p1.g_slot[1].slot_data[133]$_DFF_P_/SI; 1 of the endpoints
+    fail hold/func/TT: -0.007713 ns    fail hold/func/FF: -0.005514 ns    (the same in shift)
+
+The flavor ECO had seen that hop: its hold pass would have left setup at -6.32 ps and was taken back. The rest of
+the run (routing, DRC, IR, clocks and the constraint checks) had not ended when this record was written, and its
+rows in ``runs/signoff.csv`` are not kept: the run table still holds S17's figures. Run 13 is a measure of the
+shorter flow, not a release candidate.

@@ -166,6 +166,18 @@ the clock tree exists. Area is standard-cell area without the macros.
      - 19,769 placed
      - 5,373 at the tree (logic 2,025, register 301, scan input 2,457, SRAM 590); 5,999 at global routing
      - synthesis 4 min, floorplan 2 min, placement 2 h 16 min (1.6 GB), tree 41.6 min (3.8 GB), on ten threads beside sign-off runs; global routing 74.6 min (5.9 GB)
+   * - 13
+     - e6d86ab stages (RTL as run 12; scan-enable buffer tree before design repair, placement's repairs on the slow corner, detailed routing on fourteen threads with jemalloc)
+     - GDS (``make place``, ``cts``, ``global-route``, ``route``, ``eco``, ``final``, ``gds``, each started by hand); sign-off S19 on it failed hold on one scan hop (-7.2 ps at SS)
+     - -8.16 placed (TNS -73.87); +20.08 at the tree; +21.73 at global routing; +11.37 routed before the ECO
+     - -73.87 placed
+     - +6.84 at the tree; +14.47 at global routing
+     - 0 at every route (24.51% used)
+     - 0 after pass 7 (47,023 after pass 0), 1 h 48.5 min at 44.4 GB
+     - 109,954 placed; 121,592 at global routing; 121,541 after the ECO
+     - 19,684 placed
+     - 5,217 at the tree (logic 2,018, register 300, scan input 2,399, SRAM 500); 5,793 at global routing
+     - synthesis 2 min, placement 47.2 min to its end (2.0 GB), tree 22.4 min (3.9 GB), global routing 52.4 min (6.0 GB), detailed routing 1 h 48.5 min (44.4 GB), ECO to GDS about 20 min; ten threads, probes beside each stage (``runs/r13_run_time.rst``)
 
 Runs 6 and 7 left no database: the machine that ran them was replaced. Their figures are the flow logs' lines as read
 during the runs. Run 6 showed the layer adjustments of global routing at work (M2 42.07%, M3 41.05%, M4 43.71%, M5

@@ -81,15 +81,22 @@ the record check, since the run table had no rows for the ECO revision yet.
 Known weaknesses: run time. Run 12's stages took about nine hours; run 13 (`runs/r13_run_time.rst`), the same
 design from a clean build folder on commit e6d86ab's stages, took 47 minutes from synthesis to placement (run 12:
 2 hours 31 minutes; the scan enable's 29,339 loads now get a buffer tree by location before design repair, and
-placement's repairs see the slow corner alone), 22 minutes for the tree and 52 for global routing, and reached
-global routing at setup +21.7 ps and hold +14.5 ps with no overflow. Later commits split the tree and global
+placement's repairs see the slow corner alone), 22 minutes for the tree, 52 for global routing (setup +21.7 ps,
+hold +14.5 ps, no overflow) and 1 hour 48.5 minutes for detailed routing (no violation, setup +11.4 ps at SS before
+any ECO), 4 hours 10 minutes of stages from synthesis to GDS. Its sign-off S19 (`signoff run signoff/sardonyx_are.toml
+-D flow=flow13 --record`, started at 05:59 and still running when this was written) failed slack on one scan hop,
+`u_formatter.u_window_writer.g_row[2].row[12]` to the scan input of `u_leaf_reader_p1.g_slot[1].slot_data[133]`:
+hold -7.2 ps at SS, -7.7 at TT and -5.5 at FF in both modes, a hop that the flavor ECO's hold pass could not mend
+without a setup miss (it read -6.3 ps with the pass and took it back). The checks it had passed by then are listed in
+`runs/r13_run_time.rst`; its record rows are not kept, so `runs/signoff.csv` still holds S17's figures. Later commits split the tree and global
 routing as placement is split (setup with the slow corner, hold in a session of its own with both corners), which on
 run 12's databases took the tree from 32 to 19 minutes and global routing from 75 to 41 (four-thread probes), and
 run the closed block's sign-off beside the late change in `make signoff`; no run has had those stages yet. Detailed
-routing took run 12 2 hours 12 minutes at 48.9 GB, above the 40 GiB allowed for one step. Its memory follows the
-routed share of the die, not the thread count or the tile size (a probe with tiles of 5 gcells read the same 37.9 GB
-at half the first pass); jemalloc read 14.8 GB at a tenth of the first pass where the C library's allocator read
-17.0, and the router now runs with it on fourteen threads (run 13's detailed routing is its first full measure). In a
+routing took run 12 2 hours 12 minutes at 48.9 GB and run 13, with jemalloc on fourteen threads, 1 hour 48.5 minutes
+at 44.4 GB, still above the 40 GiB (42.9 GB) allowed for one step. With jemalloc the router's memory falls between its
+batches of up to 1,024 tiles and rises within them, peaking in the first pass; tiles of 5 gcells in the passes that
+rip up everything (`make route ROUTE_TILE_GCELLS=5`, `flow/route.tcl`) brought the first pass's peak to 39.4 GB
+but left 65,125 markers against 47,023 and ran about a fifth slower, so the router's own tiles stay. In a
 window of the database cut down to 8,300 to 9,100 um2 the router took 7.9 to 13.3 GB, and 27.4 GB in the late
 change's window of long nets (287 x 99 um). The late change's route took about 31 minutes in three windows, over the
 20 minutes that the closure asks for an ECO route; a schedule of one sweep followed by the router's marker passes
