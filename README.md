@@ -49,6 +49,7 @@ each group of eight entry bits and keep the original registers apart from the co
 | S17 | run 12, `make eco` and `make gds` again with the clock slew pass (commit abd1705) | **PASS, 28 passed** | none |
 | E1 | ECO revision on S17's database, `make late-eco` (commit 93148ea), `signoff/sardonyx_are_eco.toml` | FAIL, 29 passed | record only: no rows for the ECO revision in the run table yet |
 | E2 | the same database, with `--record` (`make eco-signoff`) | **PASS, 29 passed** | none; record not applicable (its first rows written) |
+| S19 | run 13 (stages of commit e6d86ab: scan-enable tree, slow-corner repair at placement, router with jemalloc) | FAIL on slack (run not ended at this writing) | hold -7.2 ps at SS, -7.7 at TT, -5.5 at FF on one scan hop; its rows not kept |
 
 Run 12 (RTL with the drain registers kept apart, chain ends within 10 ps of the mean clock arrival, a buffer after
 clock gates whose port registers arrive early, 30 ps of setup margin at global routing from the correlation of run
