@@ -166,7 +166,11 @@ corners, with antenna, rebuilt and frozen not applicable, and failed slack on on
          to u_leaf_reader_p1.g_slot[1].slot_data[133]$_DFF_P_/SI; 1 of the endpoints
     fail hold/func/TT: -0.007713 ns    fail hold/func/FF: -0.005514 ns    (the same in shift)
 
-The flavor ECO had seen that hop: its hold pass would have left setup at -6.32 ps and was taken back. The rest of
+The hop is a long one between clock taps: the launching register hangs on tap 2's branch behind its row gate
+(clock at 561 ps at SS), the capturing one on tap 0's behind its slot gate (713 ps), and the link runs through two
+BUFx12f repeaters, so 152 ps of skew meets 146 ps of data path. The flavor ECO had seen it: its hold pass, which
+is taken back as a whole when any setup path breaks, would have left setup at -6.32 ps elsewhere and was taken
+back. A chain link across taps, or a hold pass that keeps its swaps one by one, is the cause to mend. The rest of
 the run (routing, DRC, IR, clocks and the constraint checks) had not ended when this record was written, and its
 rows in ``runs/signoff.csv`` are not kept: the run table still holds S17's figures. Run 13 is a measure of the
 shorter flow, not a release candidate.
