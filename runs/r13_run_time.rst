@@ -170,7 +170,10 @@ The hop is a long one between clock taps: the launching register hangs on tap 2'
 (clock at 561 ps at SS), the capturing one on tap 0's behind its slot gate (713 ps), and the link runs through two
 BUFx12f repeaters, so 152 ps of skew meets 146 ps of data path. The flavor ECO had seen it: its hold pass, which
 is taken back as a whole when any setup path breaks, would have left setup at -6.32 ps elsewhere and was taken
-back. A chain link across taps, or a hold pass that keeps its swaps one by one, is the cause to mend. The rest of
+back. A probe of the flavor ECO on run 13's routed database with its passes tried again swap by swap (commit d8d407b)
+kept 46 of 47, 12 of 13 and 6 of 7 swaps of the later hold passes, but the hop was not among the hold pass's
+candidates at all: on the flow's own extraction it lies above the 15 ps margin, so the flow's and sign-off's
+parasitics differ by over 20 ps on this path between clock taps. A chain link across taps is the cause to mend. The rest of
 the run (routing, DRC, IR, clocks and the constraint checks) had not ended when this record was written, and its
 rows in ``runs/signoff.csv`` are not kept: the run table still holds S17's figures. Run 13 is a measure of the
 shorter flow, not a release candidate.

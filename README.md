@@ -87,8 +87,8 @@ hold +14.5 ps, no overflow) and 1 hour 48.5 minutes for detailed routing (no vio
 any ECO), 4 hours 10 minutes of stages from synthesis to GDS. Its sign-off S19 (`signoff run signoff/sardonyx_are.toml
 -D flow=flow13 --record`, started at 05:59 and still running when this was written) failed slack on one scan hop,
 `u_formatter.u_window_writer.g_row[2].row[12]` to the scan input of `u_leaf_reader_p1.g_slot[1].slot_data[133]`:
-hold -7.2 ps at SS, -7.7 at TT and -5.5 at FF in both modes, a hop that the flavor ECO's hold pass could not mend
-without a setup miss (it read -6.3 ps with the pass and took it back). The checks it had passed by then are listed in
+hold -7.2 ps at SS, -7.7 at TT and -5.5 at FF in both modes. The hop links registers on two clock taps 152 ps
+apart, and on the flow's own extraction it lay above the flavor ECO's 15 ps hold margin, so the ECO never saw it. The checks it had passed by then are listed in
 `runs/r13_run_time.rst`; its record rows are not kept, so `runs/signoff.csv` still holds S17's figures. Later commits split the tree and global
 routing as placement is split (setup with the slow corner, hold in a session of its own with both corners), which on
 run 12's databases took the tree from 32 to 19 minutes and global routing from 75 to 41 (four-thread probes), and
