@@ -155,10 +155,10 @@ Stage times of run 13, each from its own log (``Elapsed time``) or the make log:
 Sign-off S19
 ------------
 
-``signoff run signoff/sardonyx_are.toml -D flow=flow13 --record`` started on run 13's database at 05:59, beside the
-last quarter of a routing probe. By 06:20 it had passed lock, size, structure, coverage, placement, design, bench,
-equivalence, crossings, mutants, grid, gate-level simulation, LVS, macros, RTL, electrical, parasitics, power and
-corners, with antenna, rebuilt and frozen not applicable, and failed slack on one scan hop in both modes:
+``signoff run signoff/sardonyx_are.toml -D flow=flow13 --record`` ran on run 13's database from 05:59 to 06:42 (43.6
+minutes at 14.7 GB resident, beside the last quarter of a routing probe) and ended ``SIGNOFF FAIL sardonyx_are (not
+signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record``. DRC,
+LVS, routing, IR, clocks and the constraint checks passed; slack failed on one scan hop in both modes:
 
 .. code-block:: text
 
@@ -173,7 +173,6 @@ is taken back as a whole when any setup path breaks, would have left setup at -6
 back. A probe of the flavor ECO on run 13's routed database with its passes tried again swap by swap (commit d8d407b)
 kept 46 of 47, 12 of 13 and 6 of 7 swaps of the later hold passes, but the hop was not among the hold pass's
 candidates at all: on the flow's own extraction it lies above the 15 ps margin, so the flow's and sign-off's
-parasitics differ by over 20 ps on this path between clock taps. A chain link across taps is the cause to mend. The rest of
-the run (routing, DRC, IR, clocks and the constraint checks) had not ended when this record was written, and its
-rows in ``runs/signoff.csv`` are not kept: the run table still holds S17's figures. Run 13 is a measure of the
+parasitics differ by over 20 ps on this path between clock taps. A chain link across taps is the cause to mend. The rows that
+the run wrote to ``runs/signoff.csv`` are not kept: the run table still holds S17's figures. Run 13 is a measure of the
 shorter flow, not a release candidate.

@@ -315,6 +315,12 @@ Bench and sign-off runs on the RTL:
      - both PASS (28 and 29 passed), OWN CHECKS PASS, both views checks 18 of 18, exit 0 in 1 hour 23 minutes; runs/signoff.csv unchanged, every figure as S17 and E2
      - 3.879
      - 3.999
+   * - S19
+     - run 13 (stages of e6d86ab), 6_final.odb of build/flow13
+     - signoff run signoff/sardonyx_are.toml -D flow=flow13 --record, 43.6 minutes at 14.7 GB
+     - FAIL, 27 passed, slack failed: hold -7.2 ps at SS, -7.7 at TT, -5.5 at FF on one scan hop between clock taps 152 ps apart (both modes); its rows in runs/signoff.csv not kept
+     - not read
+     - not read
 
 Records: ``r01_first_synthesis.rst`` (run 1), ``r02_first_placement.rst`` (runs 2 and 3), ``r04_first_tree.rst``
 (run 4), ``r08_first_detailed_route.rst`` (runs 8 and 9, sign-off runs S8 and S9), ``r05_tree_to_gds.rst`` (run 5 and sign-off runs S5a and S5b), ``o01_own_checks.rst`` (own checks on bad inputs),

@@ -49,7 +49,7 @@ each group of eight entry bits and keep the original registers apart from the co
 | S17 | run 12, `make eco` and `make gds` again with the clock slew pass (commit abd1705) | **PASS, 28 passed** | none |
 | E1 | ECO revision on S17's database, `make late-eco` (commit 93148ea), `signoff/sardonyx_are_eco.toml` | FAIL, 29 passed | record only: no rows for the ECO revision in the run table yet |
 | E2 | the same database, with `--record` (`make eco-signoff`) | **PASS, 29 passed** | none; record not applicable (its first rows written) |
-| S19 | run 13 (stages of commit e6d86ab: scan-enable tree, slow-corner repair at placement, router with jemalloc) | FAIL on slack (run not ended at this writing) | hold -7.2 ps at SS, -7.7 at TT, -5.5 at FF on one scan hop; its rows not kept |
+| S19 | run 13 (stages of commit e6d86ab: scan-enable tree, slow-corner repair at placement, router with jemalloc) | FAIL, 27 passed | hold -7.2 ps at SS, -7.7 at TT, -5.5 at FF on one scan hop; its rows not kept |
 
 Run 12 (RTL with the drain registers kept apart, chain ends within 10 ps of the mean clock arrival, a buffer after
 clock gates whose port registers arrive early, 30 ps of setup margin at global routing from the correlation of run
@@ -85,11 +85,11 @@ design from a clean build folder on commit e6d86ab's stages, took 47 minutes fro
 placement's repairs see the slow corner alone), 22 minutes for the tree, 52 for global routing (setup +21.7 ps,
 hold +14.5 ps, no overflow) and 1 hour 48.5 minutes for detailed routing (no violation, setup +11.4 ps at SS before
 any ECO), 4 hours 10 minutes of stages from synthesis to GDS. Its sign-off S19 (`signoff run signoff/sardonyx_are.toml
--D flow=flow13 --record`, started at 05:59 and still running when this was written) failed slack on one scan hop,
+-D flow=flow13 --record`, 43.6 minutes) ended SIGNOFF FAIL, 27 passed, failed only on slack, for one scan hop,
 `u_formatter.u_window_writer.g_row[2].row[12]` to the scan input of `u_leaf_reader_p1.g_slot[1].slot_data[133]`:
 hold -7.2 ps at SS, -7.7 at TT and -5.5 at FF in both modes. The hop links registers on two clock taps 152 ps
-apart, and on the flow's own extraction it lay above the flavor ECO's 15 ps hold margin, so the ECO never saw it. The checks it had passed by then are listed in
-`runs/r13_run_time.rst`; its record rows are not kept, so `runs/signoff.csv` still holds S17's figures. Later commits split the tree and global
+apart, and on the flow's own extraction it lay above the flavor ECO's 15 ps hold margin, so the ECO never saw it. Its record rows are not kept, so `runs/signoff.csv` still holds S17's figures
+(`runs/r13_run_time.rst`). Later commits split the tree and global
 routing as placement is split (setup with the slow corner, hold in a session of its own with both corners), which on
 run 12's databases took the tree from 32 to 19 minutes and global routing from 75 to 41 (four-thread probes), and
 run the closed block's sign-off beside the late change in `make signoff`; no run has had those stages yet. Detailed
