@@ -43,6 +43,10 @@ export SCAN_RESTITCH = 1
 # margin than placement needed. The first pass met 10 ps at the tree and then had 6,996 hold
 # endpoints at global routing, and 25 ps put 29,412 endpoints under the margin at the tree.
 export HOLD_SLACK_MARGIN = 15
+# Hold repair at global routing gives the scan links between clock taps this much more margin: on
+# run 13 their hold moved by up to -37 ps from global routing to the routed database, against
+# -4.3 ps (1st percentile) within one tap (flow/cross_tap_hold.tcl)
+export CROSS_TAP_HOLD_PS = 30
 # Delay cells for the tree's hold repair (flow/cts_post.tcl)
 # On run 11's placement the tree's repair left 10,068 BUFx2 hold buffers with BUFx2 alone and 5,262 hold
 # cells with the HB delay cells freed, and worst hold -26.2 and -22.5 ps, with the same setup repair.

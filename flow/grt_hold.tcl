@@ -21,11 +21,16 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
+# Scan links between clock taps repair with more margin (flow/cross_tap_hold.tcl)
+source [file join [file dirname [info script]] cross_tap_hold.tcl]
+cross_tap_hold_begin $::env(RESULTS_DIR)/5_1_grt_setup.sdc
+
 global_route -start_incremental
 repair_timing_helper -hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_hold.rpt
 estimate_parasitics -global_routing
+cross_tap_hold_end
 report_worst_slack -max
 report_worst_slack -min
 report_tns
