@@ -7,12 +7,19 @@
 # 1st and -37.0 ps at worst, against -0.6, -2.0 and -4.3 ps for the 28,707 links within one tap.
 # The link from u_formatter.u_window_writer.g_row[2].row[12] (tap 2) to
 # u_leaf_reader_p1.g_slot[1].slot_data[133] (tap 0) read +16.2 ps at global routing and -7.2 ps at
-# the slow corner after routing, which failed sign-off S19 in both modes; the flavor ECO could not
-# mend it, since its two repeaters were already at the slowest flavor.
+# the slow corner after routing, which failed sign-off S19 in both modes. The flavor ECO saw it
+# (-7.16 ps at the slow corner) but could not mend it: its two repeaters were at the slowest flavor
+# already, and the ECO missed its launching register (flow/eco.tcl, eco_candidates).
 #
-# Each such link's capturing clock pin therefore gets CROSS_TAP_HOLD_PS more hold uncertainty for
-# the hold repair alone, which then leaves that much more slack on every hold path into the
-# register, and the uncertainty is taken off again before the SDC is written.
+# Each such link therefore gets a minimum delay of CROSS_TAP_HOLD_PS from the launching register's
+# clock pin to the capturing register's scan input, for the hold repair alone. The timer then
+# requires that much more than the plain hold check (the check's clock latencies, uncertainty,
+# pessimism removal and library hold time stay), on the scan input only: on run 13's global routing
+# the link above read +16.23 ps, and -13.77 ps with a minimum delay of 30 ps. A clock uncertainty on
+# the capturing clock pin, tried first, also held the register's functional inputs to the margin,
+# and their hold buffers cost 18.5 ps of setup (+21.73 to +3.20 ps at the merge tree's L2 nodes). The
+# exceptions are taken off again before the SDC is written, so they constrain nothing after this
+# repair.
 
 # Clock tap above a clock net, through buffers and clock gates; "none" for mgmt_clk's tree
 proc cross_tap_of_net {net} {
@@ -65,8 +72,8 @@ proc cross_tap_launch {net} {
     error "cross-tap hold: no register within 32 cells ahead of net [$net getName]"
 }
 
-# Capturing clock pins of the scan links between taps
-proc cross_tap_capture_pins {} {
+# Launching clock pin and capturing scan input of each scan link between taps
+proc cross_tap_links {} {
     array unset ::cross_tap_memo
     set pins {}
     set links 0
@@ -86,7 +93,7 @@ proc cross_tap_capture_pins {} {
         set capture_tap [cross_tap_of_net [[$inst findITerm CLK] getNet]]
         set launch_tap [cross_tap_of_net [[$launch findITerm CLK] getNet]]
         if {$capture_tap ne $launch_tap} {
-            lappend pins [$inst getName]/CLK
+            lappend pins [list [$launch getName]/CLK [$inst getName]/SI]
         }
     }
     puts "Cross-tap hold: [llength $pins] of $links scan links join registers on different clock taps"
@@ -96,43 +103,30 @@ proc cross_tap_capture_pins {} {
     return $pins
 }
 
-# Hold uncertainty of clk as the session's SDC sets it
-proc cross_tap_clock_hold_uncertainty {sdc} {
-    set channel [open $sdc]
-    set text [read $channel]
-    close $channel
-    if {![regexp -line {^set_clock_uncertainty -hold ([0-9.]+) (clk|\[get_clocks \{?clk\}?\])$} $text -> value]} {
-        error "cross-tap hold: $sdc gives clk no hold uncertainty"
-    }
-    return $value
-}
-
-proc cross_tap_hold_begin {sdc} {
+proc cross_tap_hold_begin {} {
     set extra $::env(CROSS_TAP_HOLD_PS)
-    set ::cross_tap_pins [cross_tap_capture_pins]
-    # A pin's uncertainty replaces its clock's, so the clock's own hold uncertainty is added in
-    set base [cross_tap_clock_hold_uncertainty $sdc]
-    set ::cross_tap_uncertainty [expr {$base + $extra}]
-    foreach name $::cross_tap_pins {
-        set_clock_uncertainty -hold $::cross_tap_uncertainty [get_pins $name]
+    set ::cross_tap_links [cross_tap_links]
+    foreach link $::cross_tap_links {
+        lassign $link launch capture
+        set_min_delay $extra -from [get_pins $launch] -to [get_pins $capture]
     }
-    puts [format "Cross-tap hold: %d capturing clock pins at %.1f ps of hold uncertainty (clk: %.1f)" \
-        [llength $::cross_tap_pins] $::cross_tap_uncertainty $base]
+    puts [format "Cross-tap hold: %d links held to %.1f ps over their hold check" \
+        [llength $::cross_tap_links] $extra]
 }
 
 proc cross_tap_hold_end {} {
     set worst {}
-    foreach name $::cross_tap_pins {
-        set register [file dirname $name]
-        set slack [get_property [get_pins $register/SI] slack_min]
+    foreach link $::cross_tap_links {
+        set slack [get_property [get_pins [lindex $link 1]] slack_min]
         if {[string is double -strict $slack] && ($worst eq {} || $slack < $worst)} {
             set worst $slack
         }
     }
-    foreach name $::cross_tap_pins {
-        unset_clock_uncertainty -hold [get_pins $name]
-    }
     if {$worst ne {}} {
-        puts [format "Cross-tap hold: worst scan input slack of those links %.1f ps with the extra margin" $worst]
+        puts [format "Cross-tap hold: worst slack of those links %.1f ps with the extra margin" $worst]
+    }
+    foreach link $::cross_tap_links {
+        lassign $link launch capture
+        unset_path_exceptions -from [get_pins $launch] -to [get_pins $capture]
     }
 }

@@ -210,6 +210,11 @@ proc eco_candidates {min_max slack_max} {
                           -group_path_count 1000000 -endpoint_path_count 1] {
         # Cells are taken by their database pins, since a timing name with brackets does not find its
         # instance in the database
+        # The path's pins run from the endpoint back to the clock source, so the launching register is
+        # taken from the startpoint: on run 13 a scan hop through two repeaters otherwise found its
+        # repeaters first and no launching register, and the hop stayed at -7.16 ps.
+        set start [sta::sta_to_db_pin [get_property $path_end startpoint]]
+        set start_inst [expr {$start eq "NULL" ? {} : [[$start getInst] getName]}]
         set pins {}
         foreach pin [[$path_end path] pins] {
             set iterm [sta::sta_to_db_pin $pin]
@@ -217,21 +222,25 @@ proc eco_candidates {min_max slack_max} {
                 lappend pins [list [get_full_name $pin] [[$iterm getInst] getName]]
             }
         }
-        lappend paths $pins
+        lappend paths [list $start_inst $pins]
     }
     # Each path gives its swappable cells and its launching register, if it starts at one
     set candidates {}
-    foreach pins $paths {
+    foreach path $paths {
+        lassign $path start_inst pins
         set cells {}
         set launch {}
+        if {$start_inst ne {}} {
+            set inst [$::block findInst $start_inst]
+            if {$inst ne "NULL" && [eco_register_swappable $inst]} {
+                set launch [$inst getName]
+            }
+        }
         foreach entry $pins {
             lassign $entry pin_name inst_name
             set inst [$::block findInst $inst_name]
             if {$inst eq "NULL"} {
                 continue
-            }
-            if {$launch eq {} && [llength $cells] == 0 && [eco_register_swappable $inst]} {
-                set launch [$inst getName]
             }
             if {![eco_swappable $inst]} {
                 continue

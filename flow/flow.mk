@@ -120,6 +120,8 @@ $(STAMPS)/global-route-$(GLOBAL_ROUTE_HASH): | $(STAMPS)/cts-$(CTS_HASH)
 	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_1_grt_setup.sdc
 	$(ORFS) run RUN_SCRIPT=flow/grt_hold.tcl RUN_LOG_NAME_STEM=5_1_grt_hold
 	grep -qx 'GRT: wrote 5_1_grt.odb' $(FLOW_LOGS)/5_1_grt_hold.log
+	@# The cross-tap links' minimum delays serve the hold repair alone (flow/cross_tap_hold.tcl)
+	! grep -n set_min_delay $(FLOW_RESULTS)/5_1_grt.sdc
 	rm -f $(STAMPS)/global-route-* && touch $@
 
 $(STAMPS)/route-$(ROUTE_HASH): | $(STAMPS)/global-route-$(GLOBAL_ROUTE_HASH)

@@ -23,7 +23,7 @@ report_worst_slack -min
 
 # Scan links between clock taps repair with more margin (flow/cross_tap_hold.tcl)
 source [file join [file dirname [info script]] cross_tap_hold.tcl]
-cross_tap_hold_begin $::env(RESULTS_DIR)/5_1_grt_setup.sdc
+cross_tap_hold_begin
 
 global_route -start_incremental
 repair_timing_helper -hold
