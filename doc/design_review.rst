@@ -195,3 +195,16 @@ already closed in the RTL, and the plan now states the rule.
        kept as it was, and the new wires put back into the whole database (the late change's window route)
      - Sign-off S14 found no marker, and S15 passed with the pending row taken out
 
+   * - F10
+     - Found at sign-off S19 of run 13. One scan link, from ``u_formatter.u_window_writer.g_row[2].row[12]`` on
+       clock tap 2 to the scan input of ``u_leaf_reader_p1.g_slot[1].slot_data[133]`` on tap 0, missed hold by
+       7.2 ps at SS (7.7 at TT, 5.5 at FF) in both modes after +16.2 ps at global routing. Over run 13's 29,166 scan
+       links, routing moved the hold slack of the 459 links between clock taps by up to -37.0 ps (-30.4 ps at the
+       1st percentile), against -4.3 ps at the 1st percentile within one tap. The flavor ECO saw the miss but
+       never found the link's launching register, since a timing path's pins run from the endpoint back
+     - medium
+     - Hold repair at global routing holds each scan link between clock taps to 30 ps more than its hold check
+       (minimum delays on those links alone, taken off before the SDC is written), and the flavor ECO takes a
+       path's launching register from its startpoint
+     - On run 13's global routing: 614 more hold buffers, setup unchanged at +21.73 ps. The release run, whose
+       sign-off is still to come

@@ -168,11 +168,25 @@ LVS, routing, IR, clocks and the constraint checks passed; slack failed on one s
 
 The hop is a long one between clock taps: the launching register hangs on tap 2's branch behind its row gate
 (clock at 561 ps at SS), the capturing one on tap 0's behind its slot gate (713 ps), and the link runs through two
-BUFx12f repeaters, so 152 ps of skew meets 146 ps of data path. The flavor ECO had seen it: its hold pass, which
-is taken back as a whole when any setup path breaks, would have left setup at -6.32 ps elsewhere and was taken
-back. A probe of the flavor ECO on run 13's routed database with its passes tried again swap by swap (commit d8d407b)
-kept 46 of 47, 12 of 13 and 6 of 7 swaps of the later hold passes, but the hop was not among the hold pass's
-candidates at all: on the flow's own extraction it lies above the 15 ps margin, so the flow's and sign-off's
-parasitics differ by over 20 ps on this path between clock taps. A chain link across taps is the cause to mend. The rows that
+BUFx12f repeaters, so 152 ps of skew meets 146 ps of data path. The flavor ECO had seen it: in a session
+loaded as the ECO's (both corners, the routed database's own extraction, global routing's SDC) the hop read
+-7.16 ps at the slow corner and -5.51 ps at the fast one, and the flow's final SPEF equals sign-off's but for its
+date line. It still got no swap, since its two repeaters were at the slowest flavor already and the ECO's hold
+pass never found its launching register: a timing path's pins run from the endpoint back to the clock source,
+and the pass took a register as the launching one only if no swappable cell came before it in that order. (An
+earlier version of this record said that the hop lay above the ECO's 15 ps margin on the flow's own extraction;
+that was wrong.) A probe of the flavor ECO with its passes tried again swap by swap (commit d8d407b) kept 46 of 47,
+12 of 13 and 6 of 7 swaps of the later hold passes, but could not reach the hop either.
+
+Routing moves such links more than others. Over all 29,166 scan inputs of run 13, hold slack moved from global
+routing (``5_1_grt.odb`` on global routing's parasitics) to the routed database (``6_final.odb`` with its SPEF) by
+-0.3 ps at the median, -17.7 ps at the 5th percentile, -30.4 ps at the 1st and -37.0 ps at worst on the 459 links
+whose registers hang on different clock taps, against -0.6, -2.0 and -4.3 ps (worst -24.5) on the 28,707 links
+within one tap. Commit af025fb mends both causes: global routing's hold repair holds each link between taps to
+30 ps more than its hold check (``flow/cross_tap_hold.tcl``, minimum delays from the launching clock pin to the
+scan input that are taken off before the SDC is written), and the ECO takes a path's launching register from its
+startpoint. On run 13's global routing the first added 614 hold buffers (310 endpoints) with setup unchanged at
++21.73 ps; a clock uncertainty on the capturing clock pins, tried first, also held the registers' functional inputs
+and took setup to +3.20 ps. The rows that
 the run wrote to ``runs/signoff.csv`` are not kept: the run table still holds S17's figures. Run 13 is a measure of the
 shorter flow, not a release candidate.
