@@ -187,6 +187,12 @@ within one tap. Commit af025fb mends both causes: global routing's hold repair h
 scan input that are taken off before the SDC is written), and the ECO takes a path's launching register from its
 startpoint. On run 13's global routing the first added 614 hold buffers (310 endpoints) with setup unchanged at
 +21.73 ps; a clock uncertainty on the capturing clock pins, tried first, also held the registers' functional inputs
-and took setup to +3.20 ps. The rows that
+and took setup to +3.20 ps. The flavor ECO of commit af025fb on run 13's routed database (probe, four threads)
+slowed 349 launching registers of scan hops (355 proposed), the S19 hop's among them, which then read +20.54 ps at
+the slow corner and +4.12 ps at the fast one in the ECO's own session; setup stayed at +11.37 ps. The stage took
+18.0 minutes against about 6 before, since each hold pass after the first proposed one swap that breaks setup
+(``u_merge_tree.u_root.g_headed.head_b[247]``), was taken back and tried again swap by swap. The three hold misses
+left in that session (-9.87 ps at worst) are scan input ports, which the flow times 25 ps tighter than the
+interface. The rows that
 the run wrote to ``runs/signoff.csv`` are not kept: the run table still holds S17's figures. Run 13 is a measure of the
 shorter flow, not a release candidate.
