@@ -24,3 +24,21 @@ set ::env(CAP_MARGIN) 25
 # routing's estimate, 28 ps under or worse for one endpoint in twenty (make correlate). 30 ps of margin
 # leaves those few to the flavor ECO.
 set ::env(SETUP_SLACK_MARGIN) 30
+
+# Legalization reach at global routing
+# The release run's first global routing stopped in the stock legalization after repair_design
+# (DPL-0036 on wire14930, one of 895 repair buffers, 1 of 120,846 cells): the stock search reaches
+# 500 sites (27 um) across and 100 rows (27 um) up and down, and a repeater that repair_design puts
+# on a net over an SRAM (33.25 x 46.8 um, in stacks) can lie farther than that from any free row.
+# Legalization here searches up to 100 um in each direction. It takes the nearest free place first,
+# so a cell that the stock reach would place lands where it did; only such a repeater goes farther,
+# and the repairs after it see where it went.
+if {[info commands ::grt_stock_detailed_placement] eq ""} {
+    rename ::detailed_placement ::grt_stock_detailed_placement
+    proc ::detailed_placement {args} {
+        if {[lsearch -exact $args -max_displacement] < 0} {
+            lappend args -max_displacement {100 100}
+        }
+        uplevel 1 [list ::grt_stock_detailed_placement {*}$args]
+    }
+}
