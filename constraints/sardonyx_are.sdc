@@ -2,7 +2,7 @@
 
 # Mode
 # With SIGNOFF_MODE unset the flow times func clocks and leaves scan_en free, so shift paths
-# also get hold repair.
+# and scan_en's own paths also get hold repair.
 if {[info exists ::SIGNOFF_MODE]} {
     set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -40,15 +40,15 @@ set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram7_64x256]
 if {$mode eq "func"} {
     # Functional mode holds the scan muxes and clock gate test enables on their functional path
     set_case_analysis 0 [get_ports scan_en]
-} elseif {$mode eq "shift"} {
-    # Shift mode holds every scan mux on its scan input and every clock gate open
-    set_case_analysis 1 [get_ports scan_en]
-} else {
-    # The flow leaves scan_en free so that shift paths get hold repair, but its setup belongs to
-    # the 10 ns shift clock, where sign-off times it. Timing its 28,000-sink tree against the
-    # core period would only spend the repair on it.
+} elseif {$mode eq "flow"} {
+    # The flow leaves scan_en free so that shift paths get hold repair. Its setup belongs to the 10 ns
+    # shift clock, where the shift mode times it; timing its 29,000-sink tree against the core period
+    # would only spend the repair on it.
     set_false_path -setup -from [get_ports scan_en]
 }
+# Shift mode leaves scan_en free: every path is timed at 10 ns, the shift paths through the scan muxes,
+# the capture paths through the functional inputs, and scan_en itself to each scan mux and clock gate,
+# for setup and hold, with the scan inputs' budget.
 
 # Port groups
 set clock_reset_ports [get_ports {clk rst_n mgmt_clk mgmt_rst_n}]
@@ -115,7 +115,7 @@ set_output_delay {*}$mgmt_outside -min 0 $mgmt_scan_outputs
 # port's path against minimum delays 25 ps below the interface's, and sign-off's modes keep the interface's own.
 if {$mode eq "flow"} {
     set port_hold_margin 25.0
-    set_input_delay {*}$core_outside -min -$port_hold_margin [concat $ingress_inputs $egress_inputs $core_scan_data]
+    set_input_delay {*}$core_outside -min -$port_hold_margin [concat $ingress_inputs $egress_inputs $core_scan_inputs]
     set_output_delay {*}$core_outside -min -$port_hold_margin \
         [concat $credit_outputs $egress_outputs $core_scan_outputs]
     set_input_delay {*}$mgmt_outside -min -$port_hold_margin [concat $register_inputs $mgmt_scan_inputs]

@@ -55,7 +55,9 @@ Scan
 The block has 16 chains of mux-scan flops. Chains 0 to 14 run on ``clk``, 1,931 to 1,939 registers each in run 12, from
 ``scan_in[n]`` to ``scan_out[n]``, and chain 15 runs on ``mgmt_clk`` with 125 registers. ``scan_en`` selects shift for
 all chains and is held low in functional operation. The reset synchronizers' flops have asynchronous resets and no
-scan twin, so they are not on any chain. Shift is timed at 10 ns on both clocks (the ``shift`` mode), and each chain's
+scan twin, so they are not on any chain. Shift is timed at 10 ns on both clocks (the ``shift`` mode), with ``scan_en``
+free, so that its paths to every scan mux and clock gate are timed for setup and hold with the scan inputs' budget,
+and the ``func`` mode holds it at 0. Each chain's
 first and last register take their clock within a few ps of the mean arrival, so the scan ports keep the same budgets
 as the data ports.
 

@@ -216,7 +216,7 @@ that a row is waiting for, the write waits a cycle, and when the read side is id
 are written in the same cycle.
 
 The write side counts each window's fill and, when the window closes (at the next window's first entry or the step's
-end), pushes a decision into a 16-entry queue: the dense flag, whether the window is the step's last, an empty-step
+end), pushes a decision into a 32-entry queue: the dense flag, whether the window is the step's last, an empty-step
 marker, and the ring position of the window's last entry. A window uses the threshold that was latched when it
 opened, and one that opens and closes within one transfer uses the current value. Up to ``ROOT_WIDTH`` + 1
 decisions are pushed a cycle, so windows of one or two survivors still run at full rate.

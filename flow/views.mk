@@ -52,9 +52,9 @@ $(VIEWS)/sardonyx_are_%.sdc: $(VIEWS_SPEF) constraints/sardonyx_are.sdc flow/vie
 	test -s $@
 
 # Timing models, one session for each mode and corner
-# The func models serve the top's functional timing. The top times its scan paths in shift mode, with
-# scan_en held at 1, and the scan ports' setup and hold arcs then differ from the func models', so
-# shift has models of its own.
+# The func models serve the top's functional timing, with scan_en held at 0. The top times its scan
+# paths in shift mode at 10 ns, with scan_en free, so the shift models carry the scan ports' arcs,
+# scan_en's among them.
 $(VIEWS)/sardonyx_are_%.lib: $(VIEWS_SDC) $(VIEWS_SPEF) flow/views_model.tcl flow/views_liberty.tcl
 	rm -f $@
 	$(VIEWS_RUN) RUN_SCRIPT=flow/views_model.tcl RUN_LOG_NAME_STEM=views_model_$* \

@@ -1,9 +1,8 @@
 # Cell Liberty of one sign-off corner for the view sessions
 
 # An ICG whose SE or ENA is held at 1 passes no rising edge in OpenSTA, because the condition of its
-# falling-only arc disables the default arc. In shift mode every gate is held open, so the registers
-# behind them would lose their clock. We read a copy of each file with that condition removed, as
-# sign-off does.
+# falling-only arc disables the default arc, so the registers behind a gate that a mode holds open
+# would lose their clock. We read a copy of each file with that condition removed, as sign-off does.
 proc read_corner_liberty {corner {as_corner 0}} {
     set lists {SS WC_NLDM_LIB_FILES TT TC_NLDM_LIB_FILES FF BC_NLDM_LIB_FILES}
     if {![dict exists $lists $corner]} {

@@ -1,7 +1,8 @@
 // Queue of closed windows' decisions between the formatter's write and read sides
 module decision_queue #(
     parameter int PUSH_WIDTH = 5,
-    parameter int DEPTH = 16
+    parameter int DEPTH = 32,
+    parameter int COUNT_BITS = $clog2(DEPTH + 1)
 ) (
     input  logic                     clk,
     input  logic                     rst_n,
@@ -9,7 +10,7 @@ module decision_queue #(
     input  logic [PUSH_WIDTH*12-1:0] push_data,
     input  logic [3:0]               pop_mask,
     output logic [4*12-1:0]          head_data,
-    output logic [4:0]               count
+    output logic [COUNT_BITS-1:0]    count
 );
 
     localparam int INDEX_BITS = $clog2(DEPTH);
@@ -20,7 +21,7 @@ module decision_queue #(
     logic [INDEX_BITS-1:0] write_index;
     logic [INDEX_BITS-1:0] head_index [4];
     logic [INDEX_BITS-1:0] head_index_next [4];
-    logic [4:0]            count_next;
+    logic [COUNT_BITS-1:0] count_next;
     logic [4:0]            pop_run;
 
     // Pushes land in consecutive slots from the write index
@@ -57,13 +58,13 @@ module decision_queue #(
     assign pop_run = {1'b0, pop_mask};
 
     always_comb begin
-        count_next = count + {2'b00, push_count};
+        count_next = count + COUNT_BITS'(push_count);
         for (int j = 0; j < 4; j++) begin
             head_index_next[j] = head_index[j];
         end
         for (int k = 1; k <= 4; k++) begin
             if (pop_run[k-1] && !pop_run[k]) begin
-                count_next = count + {2'b00, push_count} - 5'(k);
+                count_next = count + COUNT_BITS'(push_count) - COUNT_BITS'(k);
                 for (int j = 0; j < 4; j++) begin
                     head_index_next[j] = head_index[0] + INDEX_BITS'(j + k);
                 end
@@ -88,7 +89,7 @@ module decision_queue #(
     // The simulator evaluates clocked assertions once at time zero, before any reset has acted,
     // so the checks start after it.
     // The write side reserves room before it pushes
-    no_overflow: assert property (@(posedge clk) disable iff (!rst_n || $time == 0) count_next <= 5'(DEPTH));
-    no_underflow: assert property (@(posedge clk) disable iff (!rst_n || $time == 0) !(pop_mask[0] && count == 5'd0));
+    no_overflow: assert property (@(posedge clk) disable iff (!rst_n || $time == 0) count_next <= COUNT_BITS'(DEPTH));
+    no_underflow: assert property (@(posedge clk) disable iff (!rst_n || $time == 0) !(pop_mask[0] && count == '0));
 
 endmodule

@@ -39,14 +39,16 @@ module formatter #(
     output logic                     busy
 );
 
-    localparam int DECISION_DEPTH = 16;
+    // Windows of one survivor close four windows a root transfer, and about ten decisions wait for rows on their way
+    // through the window SRAM, so the queue holds 32 to keep the root at full rate.
+    localparam int DECISION_DEPTH = 32;
     localparam int PUSH_WIDTH = ROOT_WIDTH + 1;
 
     logic [2:0]              decision_push_count;
     logic [PUSH_WIDTH*12-1:0] decision_push_data;
     logic [3:0]              decision_pop;
     logic [47:0]             decision_head;
-    logic [4:0]              decision_count;
+    logic [5:0]              decision_count;
     logic [7:0]              write_row;
     logic [7:0]              closed_row;
     logic [7:0]              read_row;

@@ -10,7 +10,7 @@ module window_reader #(
     input  logic         rst_n,
     input  logic         scan_en,
     input  logic [47:0]  decision_head,
-    input  logic [4:0]   decision_count,
+    input  logic [5:0]   decision_count,
     output logic [3:0]   decision_pop,
     input  logic [7:0]   write_row,
     input  logic [7:0]   closed_row,
@@ -81,7 +81,7 @@ module window_reader #(
     // Decision fields
     always_comb begin
         for (int j = 0; j < 4; j++) begin
-            present[j] = decision_count > 5'(j);
+            present[j] = decision_count > 6'(j);
             decision_marker[j] = decision_head[j*12+11];
             decision_dense[j] = decision_head[j*12+10];
             decision_step[j] = decision_head[j*12+9];
@@ -229,7 +229,7 @@ module window_reader #(
     assign next_same_group = queue_row[1][256+16];
     assign next_dense = queue_row[1][256+4];
 
-    assign busy = (read_row != write_row) | flight_valid | head_valid | (decision_count != 5'd0);
+    assign busy = (read_row != write_row) | flight_valid | head_valid | (decision_count != 6'd0);
 
     // The simulator evaluates clocked assertions once at time zero, before any reset has acted,
     // so the checks start after it.

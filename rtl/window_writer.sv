@@ -6,7 +6,7 @@
 module window_writer #(
     parameter int ROOT_WIDTH = 4,
     parameter int ROW_QUEUE_DEPTH = 4,
-    parameter int DECISION_DEPTH = 16
+    parameter int DECISION_DEPTH = 32
 ) (
     input  logic                         clk,
     input  logic                         rst_n,
@@ -19,7 +19,7 @@ module window_writer #(
     input  logic [8:0]                   threshold,
     output logic [2:0]                   decision_push_count,
     output logic [(ROOT_WIDTH+1)*12-1:0] decision_push_data,
-    input  logic [4:0]                   decision_count,
+    input  logic [5:0]                   decision_count,
     output logic [7:0]                   write_row,
     output logic [7:0]                   closed_row,
     input  logic [7:0]                   read_row,
@@ -111,7 +111,7 @@ module window_writer #(
 
     logic              two_rows_arriving;
     logic              push_bound;
-    logic [5:0]        decision_bound;
+    logic [6:0]        decision_bound;
     logic [7:0]        ring_used_next;
 
     // Arrival register
@@ -405,8 +405,8 @@ module window_writer #(
     end
 
     assign queue_ok = second_write ? queue_room_if[2] : (first_write ? queue_room_if[1] : queue_room_if[0]);
-    assign decision_bound = {1'b0, decision_count} + {3'd0, decision_push_count}
-                          + (in_valid ? {3'd0, in_count} + {5'd0, in_step_end} : 6'd0) + 6'(ITEMS);
+    assign decision_bound = {1'b0, decision_count} + {4'd0, decision_push_count}
+                          + (in_valid ? {4'd0, in_count} + {6'd0, in_step_end} : 7'd0) + 7'(ITEMS);
     assign ring_used_next = pack_row_next - read_row;
 
     always_ff @(posedge clk) begin
@@ -415,7 +415,7 @@ module window_writer #(
         end else begin
             in_room <= ~two_rows_arriving
                      & queue_ok
-                     & (decision_bound <= 6'(DECISION_DEPTH))
+                     & (decision_bound <= 7'(DECISION_DEPTH))
                      & ({1'b0, ring_used_next} + {8'd0, push_bound} + 9'd2 <= 9'd128);
         end
     end

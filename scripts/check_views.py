@@ -314,9 +314,11 @@ foreach port [get_ports *] {{
             period = SHIFT_PERIOD_PS if mode == "shift" else period
             if port not in clocks or abs(clocks[port][1] - period) > 0.01:
                 faults.append(f"clock on {port} is {clocks.get(port)}, expected a period of {period:g} ps")
-        scan_value = "1" if mode == "shift" else "0"
+        # Functional mode holds scan_en at 0; shift mode leaves it free, so that its paths are timed
+        scan_value = None if mode == "shift" else "0"
         if held.get("scan_en") != scan_value:
-            faults.append(f"scan_en held at {held.get('scan_en', 'nothing')}, expected {scan_value}")
+            faults.append(f"scan_en held at {held.get('scan_en', 'nothing')}, expected "
+                          f"{'nothing' if scan_value is None else scan_value}")
         found[mode] = {"clocks": clocks, "held": held}
         verdict.record(f"sdc/{mode}", True,
                        f"read on the netlist, clocks {', '.join(f'{n} {p:g} ps' for n, p in clocks.values())}, "
