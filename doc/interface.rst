@@ -165,8 +165,8 @@ the chunk. The other beats of a chunk need no credit. Beats of different peers m
 of one peer's chunk arrive in order and one peer has at most one chunk open at a time. A peer may send the chunks of
 its next step as soon as it holds credits, while the current step drains.
 
-Every beat of a chunk except its last must carry four entries (``rx_keep`` 1111). A chunk holds at most 256 entries,
-so at most 64 beats. The block checks the stream and counts violations in ``ERRORS``:
+Every beat of a chunk except its last must carry four entries (``rx_keep`` 1111). A chunk holds at most 256 entries
+in at most 64 beats with entries, and its last beat may be empty. The block checks the stream and counts violations in ``ERRORS``:
 
 .. list-table::
    :header-rows: 1
@@ -185,10 +185,12 @@ so at most 64 beats. The block checks the stream and counts violations in ``ERRO
      - The entry is dropped. Its lane is kept as a copy of the previous index with value zero, which changes no sum
    * - A beat other than a chunk's last without four entries, an illegal ``rx_keep``, or ``rx_eol`` without ``rx_last``
      - 4 (beat format)
-     - The beat's entries are dropped. ``rx_last`` on it still takes effect. ``rx_eol`` without ``rx_last`` is ignored
+     - The beat's entries are dropped. ``rx_last`` and ``rx_eol`` on it still take effect, but ``rx_eol`` without
+       ``rx_last`` is ignored
 
 A beat is checked for a credit first, then for its format, then for length and order. A beat dropped for want of a
-credit sets only bit 0, and a beat with a format error is not checked for length or order. The first index of each
+credit sets only bit 0, a beat with a format error is not checked for length or order, and a beat dropped for length
+is not checked for order. The first index of each
 list (after the previous ``rx_eol`` or a reset) is always accepted, 0 included. A lane replaced after an order error
 still counts towards the chunk's 256 entries. A dropped beat or entry is not counted in ``ENTRIES``. The block never
 overwrites stored entries that have not been read, whatever the sender does.
@@ -226,7 +228,7 @@ Register port
 -------------
 
 The register port runs on ``mgmt_clk`` with a four-phase handshake. The requester drives ``mgmt_we``, ``mgmt_addr``
-and ``mgmt_wdata`` and then raises ``mgmt_req``, and holds them all until it sees ``mgmt_ack`` high. The block
+and ``mgmt_wdata``, in the same cycle or earlier, and raises ``mgmt_req``, and holds them all until it sees ``mgmt_ack`` high. The block
 performs the access and raises ``mgmt_ack``, with ``mgmt_rdata`` valid for a read. The requester then lowers
 ``mgmt_req``, the block lowers ``mgmt_ack``, and the next request may start once ``mgmt_ack`` is low. ``mgmt_rdata``
 is zero while ``mgmt_ack`` is low and for a write. An access to an address that the table does not list reads zero
@@ -290,8 +292,9 @@ and its write is ignored, and it is acknowledged as usual.
 Counters are 32 bits and wrap. ``STATUS.CORE_RESET`` is 1 while the core is in reset as the register port sees it.
 ``STATUS.IDLE`` is 1 when the block holds no chunk, no entry and no part of a list or step, and the egress holds no
 beat. It follows the block's state two ``clk`` cycles late.
-``STATUS.NO_CORE`` is 1 when the last access that needed the core (below) was completed without it. ``STATUS``
-bits 31 to 16 count the ``tx_end`` beats transferred, modulo 2^16, and are not cleared by ``CONTROL``. ``CONTROL``
+``STATUS.NO_CORE`` is 1 when the last access that needed the core (below) before this read was completed without
+it. ``STATUS`` bits 31 to 16 count the ``tx_end`` beats transferred since ``rst_n``, modulo 2^16, and are not cleared
+by ``CONTROL``. ``CONTROL``
 reads zero without a core access, and a write to a read-only register is ignored without one.
 
 ``ID``, ``DENSE_THRESHOLD`` and ``STATUS.CORE_RESET`` live in the register port. ``STATUS`` bits 1 and 31 to 16,
@@ -306,6 +309,8 @@ the core, or at once if the core is in reset.
 
 Every ``ERRORS`` bit is sticky and is cleared by writing 1 to it. A bit written with 0 keeps its value. A read
 samples the register in one core cycle between the request and the acknowledge, and a write clears in one such cycle.
+An accepted entry or an ingress error reaches ``ENTRIES`` or ``ERRORS`` at the fifth ``clk`` edge after its beat is on
+the pins.
 Bit 3 differs between the two revisions:
 
 .. list-table::
@@ -347,9 +352,10 @@ Where requests meet
    * - Case
      - Outcome
    * - A ``DENSE_THRESHOLD`` write as a window opens or closes
-     - A window uses the value in effect when it opens. Every window that opens after the write is acknowledged uses
-       the new value, every window that opened before the request was raised uses the old one, and a window that
-       opens in between may use either
+     - A window uses the value in effect when it opens. A window opens after every peer has sent an entry at or past
+       the window's first index, or ended its list, and before its first beat is transferred. Every window that
+       opens after the write is acknowledged uses the new value, every window that opened before the request was
+       raised uses the old one, and a window that opens in between may use either
    * - A ``CONTROL`` clear in the cycle in which a counter counts
      - The clear wins and that count is lost. Counts after the acknowledge are kept
    * - An ``ERRORS`` write of 1 in the cycle in which the same error occurs again
@@ -377,10 +383,13 @@ Resets
 ------
 
 ``rst_n`` resets the core and ``mgmt_rst_n`` the register port. Both are asserted asynchronously and released
-synchronously inside the block. Each clock must run while its reset is asserted.
+synchronously inside the block. Each clock must run while its reset is asserted. ``mgmt_clk`` may stop between
+accesses while both resets are high. The configuration sent after a reset, and so the initial credits after a core
+reset, wait until it runs.
 
 While the core is in reset no credit is returned, ``tx_valid`` is low and ingress beats are dropped without an
-error. ``rx_credit`` and ``tx_valid`` are low from the second ``clk`` edge after ``rst_n`` falls. ``tx_data`` and
+error. The core takes ingress beats from the fifth or sixth ``clk`` edge after ``rst_n`` rises and drops earlier ones
+without an error. ``rx_credit`` and ``tx_valid`` are low from the second ``clk`` edge after ``rst_n`` falls. ``tx_data`` and
 ``tx_group`` are not reset and may change while ``tx_valid`` is low. After ``rst_n`` rises, the core waits until the register port has sent it the whole configuration, and only
 then returns two credits to every peer. Ingress beats that arrive before those credits are dropped as credit
 overruns. A core reset loses every chunk in the block and the step in progress. The sender must treat an assertion of
@@ -399,5 +408,5 @@ Minimum reset lengths. ``rst_n`` must stay low for at least 16 ``clk`` cycles an
 ``clk`` cycles. The derivation is in the specification under Resets.
 
 After either reset ends, the first access is taken in the first cycle in which the port's handshake allows it. The
-core returns its initial credits within 64 ``clk`` cycles and 16 ``mgmt_clk`` cycles of ``rst_n`` rising, if the
-register port is out of reset by then.
+core returns its initial credits within 64 ``clk`` cycles or 16 ``mgmt_clk`` cycles of ``rst_n`` rising, whichever is
+longer, if the register port is out of reset by then.
