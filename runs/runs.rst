@@ -178,6 +178,18 @@ the clock tree exists. Area is standard-cell area without the macros.
      - 19,684 placed
      - 5,217 at the tree (logic 2,018, register 300, scan input 2,399, SRAM 500); 5,793 at global routing
      - synthesis 2 min, placement 47.2 min to its end (2.0 GB), tree 22.4 min (3.9 GB), global routing 52.4 min (6.0 GB), detailed routing 1 h 48.5 min (44.4 GB), ECO to GDS about 20 min; ten threads, probes beside each stage (``runs/r13_run_time.rst``)
+   * - 14
+     - af025fb, resumed at global routing on e0c6218 (RTL as run 12; cross-tap scan links held 30 ps more at global routing's hold repair, global routing's legalization reaching 100 um)
+     - detailed routing, cut off by the end of the session in its passes; the build folder was lost with the machine, so no GDS and no sign-off
+     - +15.76 at global routing
+     - not read
+     - +14.61 at global routing
+     - 0 at global routing (24.50% used)
+     - 47,670 after pass 0; run ended in the passes
+     - not read
+     - not read
+     - 992 in global routing's hold session (838 endpoints)
+     - synthesis 2.7 min, floorplan 1.3 min, global placement 4.1 min, placement 39.1 min (1.6 GB), tree 14.3 min (2.9 GB), global routing 35.6 min (4.9 GB), detailed routing over 31 min and up to 42 GB before the end (``runs/r14_release.rst``)
 
 Runs 6 and 7 left no database: the machine that ran them was replaced. Their figures are the flow logs' lines as read
 during the runs. Run 6 showed the layer adjustments of global routing at work (M2 42.07%, M3 41.05%, M4 43.71%, M5
