@@ -52,8 +52,12 @@ already closed in the RTL, and the plan now states the rule.
      - Each peer keeps one index in 256, so a window holds about 8 entries and needs 2.4 beats and row accesses for
        2 root cycles, which caps the rate near 3.4 entries a cycle
      - high
-     - Only complete rows are written, and consecutive sparse windows share beats
-     - Workload run (at least 30% of entries in sparse windows under 64 survivors) and a one-in-1,024 bench case
+     - Only complete rows are written, and consecutive sparse windows share beats. The decision queue holds 32
+       windows, since with one survivor a window each root transfer closes four windows and about ten decisions
+       wait for rows on their way through the window SRAM
+     - Workload run (at least 30% of entries in sparse windows under 64 survivors), a one-in-1,024 bench case, and
+       the ``window_rates`` run's steps of windows of one survivor and of one or two, which fail below 3.95 entries
+       a cycle
    * - R7
      - A contiguous window of 129 survivors fills 33 rows but takes 49 cycles to drain as 32 dense beats
      - medium

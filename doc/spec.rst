@@ -532,7 +532,8 @@ beat against a scoreboard that applies the interface's rules to the lists that t
        with different decisions
    * - ``window_rates``
      - Back-to-back windows of 129 (R7), one index in 1,024 (R6), windows of 256 and 4 alternating (S1), each with its
-       rate printed
+       rate printed. Six steps of 3,000 consecutive windows of one survivor, and of one or two, dealt to the peers in
+       turn at threshold 128 (R6), each failing below 3.95 entries a cycle
    * - ``random_ready``
      - Random steps and chunking with ``tx_ready`` random and stalls of up to 300 cycles
    * - ``saturation``

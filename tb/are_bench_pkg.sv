@@ -1083,6 +1083,29 @@ package are_bench_pkg;
       end
     endfunction
 
+    // Exactly fill distinct random offsets, dealt to the peers in turn across windows
+    int deal_peer = 0;
+
+    function void build_window_dealt(logic [23:0] window, int fill);
+      bit chosen[256];
+      int placed;
+      int offset;
+      for (int o = 0; o < 256; o++) chosen[o] = 1'b0;
+      placed = 0;
+      while (placed < fill && placed < 256) begin
+        offset = $urandom_range(255, 0);
+        if (!chosen[offset]) begin
+          chosen[offset] = 1'b1;
+          placed++;
+        end
+      end
+      for (int o = 0; o < 256; o++) begin
+        if (!chosen[o]) continue;
+        build_add(deal_peer, {window, 8'(o)}, $urandom());
+        deal_peer = (deal_peer + 1) % 8;
+      end
+    endfunction
+
     function void push_beat(int p, logic [3:0] keep, bit last, bit eol, logic [255:0] data, bit force_send);
       beat_t beat;
       beat.force_send = force_send;
@@ -2195,6 +2218,25 @@ package are_bench_pkg;
       check_quiet();
     endtask
 
+    // Steps of consecutive windows of 1 to most_fill survivors, held to the root's full rate
+    task sparse_window_rate(string name, int steps, int windows, int most_fill);
+      logic [23:0] base;
+      int mark;
+      real rate;
+      mark = retire_value.size();
+      for (int s = 0; s < steps; s++) begin
+        base = random_window_base(windows);
+        deal_peer = 0;
+        for (int w = 0; w < windows; w++) build_window_dealt(base + 24'(w), $urandom_range(most_fill, 1));
+        enqueue_step(CHUNK_FULL);
+      end
+      drain(200000);
+      rate = section_rate(mark);
+      report($sformatf("RATE %s %0.3f entries per cycle", name, rate));
+      report(span_text());
+      if (rate < 3.95) fail($sformatf("%s: steady rate %0.3f entries per cycle, under the full rate of 3.95", name, rate));
+    endtask
+
     task test_window_rates();
       logic [23:0] base;
       logic [31:0] index;
@@ -2235,6 +2277,12 @@ package are_bench_pkg;
       drain(50000);
       report($sformatf("RATE alternating_256_and_4 %0.3f entries per cycle", section_rate(mark)));
       report(span_text());
+
+      report("CASE 6 steps of 3,000 consecutive windows of one survivor, dealt to the peers in turn, threshold 128");
+      sparse_window_rate("sparse_windows_of_1", 6, 3000, 1);
+
+      report("CASE 6 steps of 3,000 consecutive windows of one or two survivors, dealt to the peers in turn, threshold 128");
+      sparse_window_rate("sparse_windows_of_1_or_2", 6, 3000, 2);
       check_quiet();
     endtask
 
