@@ -106,6 +106,11 @@ set_output_delay {*}$core_outside -max [expr {0.3 * $core_period}] $core_scan_ou
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 set_input_delay {*}$mgmt_outside -max [expr {0.3 * $mgmt_period}] $mgmt_scan_inputs
 set_input_delay {*}$mgmt_outside -min 0 $mgmt_scan_inputs
+
+# scan_en also reaches chain 15 and the register port's clock gates on mgmt_clk. Crossings between the
+# clocks have no hold check, so scan_en takes a second budget against mgmt_clk for those loads.
+set_input_delay {*}$mgmt_outside -max [expr {0.3 * $mgmt_period}] -add_delay [get_ports scan_en]
+set_input_delay {*}$mgmt_outside -min 0 -add_delay [get_ports scan_en]
 set_output_delay {*}$mgmt_outside -max [expr {0.3 * $mgmt_period}] $mgmt_scan_outputs
 set_output_delay {*}$mgmt_outside -min 0 $mgmt_scan_outputs
 
@@ -119,6 +124,7 @@ if {$mode eq "flow"} {
     set_output_delay {*}$core_outside -min -$port_hold_margin \
         [concat $credit_outputs $egress_outputs $core_scan_outputs]
     set_input_delay {*}$mgmt_outside -min -$port_hold_margin [concat $register_inputs $mgmt_scan_inputs]
+    set_input_delay {*}$mgmt_outside -min -$port_hold_margin -add_delay [get_ports scan_en]
     set_output_delay {*}$mgmt_outside -min -$port_hold_margin [concat $register_outputs $mgmt_scan_outputs]
 }
 

@@ -1,4 +1,5 @@
 # Run 15 only: paths from scan_en in shift mode under one SDC, on a database with its clock tree
+# The SDC comes after the parasitics, since its port budgets take the mean register arrival
 # Run through the flow's 'run' target, with PROBE_DB, PROBE_SDC and PROBE_CORNER (SS or FF) set
 
 set lists {SS WC_NLDM_LIB_FILES FF BC_NLDM_LIB_FILES}
@@ -6,6 +7,7 @@ foreach file [concat $::env([dict get $lists $::env(PROBE_CORNER)]) $::env(ADDIT
     read_liberty $file
 }
 read_db $::env(PROBE_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
 set ::SIGNOFF_MODE shift
@@ -20,3 +22,7 @@ foreach kind {max min} {
     report_checks -from $port -path_delay $kind -format end -group_path_count 3
 }
 report_checks -from $port -path_delay min -fields {fanout} -digits 2
+
+# Loads on mgmt_clk
+puts "PROBE scan_en to mgmt_clk registers"
+report_checks -from $port -to [get_clocks mgmt_clk] -path_delay min_max -format end
