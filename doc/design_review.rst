@@ -210,5 +210,17 @@ already closed in the RTL, and the plan now states the rule.
      - Hold repair at global routing holds each scan link between clock taps to 30 ps more than its hold check
        (minimum delays on those links alone, taken off before the SDC is written), and the flavor ECO takes a
        path's launching register from its startpoint
-     - On run 13's global routing: 614 more hold buffers, setup unchanged at +21.73 ps. The release run, whose
-       sign-off is still to come
+     - On run 13's global routing: 614 more hold buffers, setup unchanged at +21.73 ps. On run 15's global
+       routing the links between taps read +5.5 ps at worst with the extra margin. No sign-off has run on a
+       database with the change yet
+   * - F11
+     - Found at run 15's tree and global routing, the first layout of the 32-entry decision queue. Bit 10 of every
+       queue slot (the dense flag) missed setup by up to 34.7 ps at global routing. The path starts at the core's
+       threshold register beside the register logic, crosses the die in three wire buffers (about 130 ps), runs
+       through the fill compare and the push mux, and ends at slots clocked 150 ps before it
+     - high
+     - The window writer keeps its own copy of the threshold, a cycle behind the core's. A write is acknowledged
+       only after the answer crosses to ``mgmt_clk``, so every window that opens after the acknowledge still uses
+       the new value
+     - Bench runs ``registers`` and ``window_edges`` (threshold writes and window decisions at every threshold
+       edge) pass with the copy. No layout has run with it yet

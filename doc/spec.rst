@@ -218,7 +218,8 @@ are written in the same cycle.
 The write side counts each window's fill and, when the window closes (at the next window's first entry or the step's
 end), pushes a decision into a 32-entry queue: the dense flag, whether the window is the step's last, an empty-step
 marker, and the ring position of the window's last entry. A window uses the threshold that was latched when it
-opened, and one that opens and closes within one transfer uses the current value. Up to ``ROOT_WIDTH`` + 1
+opened, and one that opens and closes within one transfer uses the current value. The write side keeps its own copy
+of the core's threshold, a cycle behind it, since the core's copy lies with the register logic across the die. Up to ``ROOT_WIDTH`` + 1
 decisions are pushed a cycle, so windows of one or two survivors still run at full rate.
 
 The read side reads a row only when it is written and all its entries belong to closed windows. It reads one row a

@@ -178,6 +178,19 @@ module window_writer #(
     assign any_start = |start;
     assign base_position = {pack_row, tail_count};
 
+    // Threshold copy beside the writer
+    // The core's copy sits with the register port's logic across the die, and its wire ended the dense
+    // decision path. This copy follows it a cycle later, long before a write is acknowledged.
+    logic [8:0] near_threshold;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            near_threshold <= 9'd128;
+        end else begin
+            near_threshold <= threshold;
+        end
+    end
+
     // Fill and threshold of each window that closes
     // A window that opened in this transfer holds fewer than W entries and uses the current threshold.
     always_comb begin
@@ -187,7 +200,7 @@ module window_writer #(
             for (int s = 0; s < e; s++) begin
                 if (start[s]) begin
                     close_fill[e] = 9'(e - s);
-                    close_threshold[e] = threshold;
+                    close_threshold[e] = near_threshold;
                 end
             end
             close_position[e] = base_position + 10'(e) - 10'd1;
@@ -198,7 +211,7 @@ module window_writer #(
     assign end_close = input_valid & input_step_end & (open_valid | any_start);
     assign end_marker = input_valid & input_step_end & ~open_valid & ~any_start;
     assign end_fill = any_start ? 9'(count - last_start) : open_fill + 9'(count);
-    assign end_threshold = any_start ? threshold : open_threshold;
+    assign end_threshold = any_start ? near_threshold : open_threshold;
     assign end_position = base_position + 10'(count) - 10'd1;
 
     // Decision items in window order
@@ -277,7 +290,7 @@ module window_writer #(
         open_window <= open_window_next;
         if (any_start) begin
             open_fill <= 9'(count - last_start);
-            open_threshold <= threshold;
+            open_threshold <= near_threshold;
         end else begin
             open_fill <= open_fill + 9'(count);
         end
