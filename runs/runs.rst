@@ -190,6 +190,18 @@ the clock tree exists. Area is standard-cell area without the macros.
      - not read
      - 992 in global routing's hold session (838 endpoints)
      - synthesis 2.7 min, floorplan 1.3 min, global placement 4.1 min, placement 39.1 min (1.6 GB), tree 14.3 min (2.9 GB), global routing 35.6 min (4.9 GB), detailed routing over 31 min and up to 42 GB before the end (``runs/r14_release.rst``)
+   * - 15
+     - 7f0a0f9 stages (32-entry decision queue, shift mode with scan_en free; flow as run 14)
+     - detailed routing, cut off by the end of the session; no GDS and no sign-off
+     - -1.36 placed; -54.47 at the tree; -34.74 at global routing, -39.67 after its hold session
+     - -3.17 placed; -1377.84 at the tree; -703.64 at global routing
+     - +14.67 at the tree; -3.80 at global routing
+     - 0 at global routing (25.85% used)
+     - 35,098 at 30% of pass 0
+     - 112,711 synthesized
+     - not read
+     - 5,086 at the tree; 35 at global routing
+     - synthesis 4.9 min, global placement 13.9 min, placement 66 min, tree 35 min, global routing 90 min (5.0 GB) (``runs/r15_release.rst``)
 
 Runs 6 and 7 left no database: the machine that ran them was replaced. Their figures are the flow logs' lines as read
 during the runs. Run 6 showed the layer adjustments of global routing at work (M2 42.07%, M3 41.05%, M4 43.71%, M5
@@ -337,4 +349,4 @@ Bench and sign-off runs on the RTL:
 Records: ``r01_first_synthesis.rst`` (run 1), ``r02_first_placement.rst`` (runs 2 and 3), ``r04_first_tree.rst``
 (run 4), ``r08_first_detailed_route.rst`` (runs 8 and 9, sign-off runs S8 and S9), ``r05_tree_to_gds.rst`` (run 5 and sign-off runs S5a and S5b), ``o01_own_checks.rst`` (own checks on bad inputs),
 ``r10_grid_and_tree.rst`` (run 10 and sign-off run S10), ``r11_closure.rst`` (run 11, sign-off runs S11 to S15, the
-placement density trial), ``r12_closure.rst`` (run 12), ``e01_late_change.rst`` (the late change on runs 11 and 12, sign-off runs E1 and E2), ``b02_workload_throughput.rst`` (runs B1 and B2), ``b03_mutants.rst`` (run B3).
+placement density trial), ``r12_closure.rst`` (run 12), ``r13_run_time.rst`` (run 13), ``r14_release.rst`` (run 14), ``r15_release.rst`` (run 15), ``e01_late_change.rst`` (the late change on runs 11 and 12, sign-off runs E1 and E2), ``b02_workload_throughput.rst`` (runs B1 and B2), ``b03_mutants.rst`` (run B3).

@@ -16,6 +16,20 @@ Routing congestion of run 12 at global routing (no overflow; darker is fuller):
 
 ## Status
 
+**The current design is not signed off.** Commit 7f0a0f9 deepened the formatter's decision queue from 16 to 32
+entries, so that windows of one survivor keep the root at full rate (3.989 entries a cycle in the bench's
+`window_rates` run, against 2.398 before), and let the shift mode leave `scan_en` free, so that sign-off times its
+paths to every scan mux and clock gate at 10 ns for setup and hold. Commit 26bfdc2 gives `scan_en` a second input
+budget against `mgmt_clk` for its loads there, and commit a65d652 starts the dense flag's path at a copy of the
+threshold beside the window writer. The bench passes on the current RTL (11 runs, 15 of 15 items, with coverage 100%
+and mutants 27 of 30 and 18 of 20 on commit fc203df; the ECO revision's 16 of 16 items, coverage 100%, mutants 27
+of 30 and 18 of 20 on commit 26bfdc2). Run 15, `make signoff` from a clean clone on commit 7f0a0f9's stages, ended
+in detailed routing when the session ended, with setup at -39.67 ps at global routing (`runs/r15_release.rst`), so
+no layout of the current RTL has been routed or signed off, and the constraints of 26bfdc2 and the threshold copy of
+a65d652 have been through no layout. Everything below about S17 and E2 describes the RTL before commit 7f0a0f9
+(16-entry queue) under the earlier shift mode, which held `scan_en` at 1 and so timed none of its paths; those
+databases are no longer the design's.
+
 **Closed block: `SIGNOFF PASS` in sign-off S17** (`signoff run signoff/sardonyx_are.toml -D flow=flow --record`,
 both modes, every corner, 28 checks passed, nothing pending). It ran on run 12, whose every stage, synthesis to GDS,
 `make` built from a clean build folder (RTL and flow of commit b47f007, global routing's layer adjustment of commit
@@ -112,12 +126,13 @@ the root width, from losing a cycle whenever one waits on a full FIFO. Four muta
 three are equivalent and one (97, the skid register's valid held high) only shifts egress by a cycle
 (`runs/b03_mutants.rst`).
 
-| Target | Bar | Closed block | ECO revision (late change) | Source |
+| Target | Bar | Closed block (S17, RTL before 7f0a0f9) | ECO revision (E2, RTL before 7f0a0f9) | Source |
 |---|---|---|---|---|
 | Workload throughput, random lists | at least 3.8 entries a cycle (locked goal) | 3.879 | 3.879 | closed: run B4, commit b2c74c1, and S17; ECO: sign-off E2 |
 | Peak throughput, evenly split lists | at least 3.95 entries a cycle (locked goal) | 3.999 | 3.999 | same runs |
 | Requirement's root width | 4 entries a cycle | 3.879 and 3.999, see above | 3.879 and 3.999 | same runs |
 | Leaf SRAM read to root output | at most 10 cycles | 9 clock edges (root_valid in cycle 10) | not measured; the changed cones lie after the root | `make latency` (own checks of S17) |
+| Windows of one survivor, and of one or two, at threshold 128 | at least 3.95 entries a cycle | current RTL: 3.989 and 3.991 (RTL before 7f0a0f9: 2.398 and 3.025) | current RTL: bench passes (16 of 16 items) | `window_rates` bench run, `signoff run --only lock,design,bench` on commits fc203df and 7f0a0f9~1 |
 | Bench runs | all pass | 15 of 15 items (11 runs) | 16 of 16 items (12 runs, saturation among them) | sign-off S17; sign-off E2 |
 | Line and branch coverage of the RTL | at least 90% | 100% (1,046 lines, 441 branches) | 100% (1,079 lines, 450 branches) | sign-off S17; sign-off E2 |
 | Mutants | 26 of 30 and 14 of 20 caught | PASS, 27 of 30 (2 more proved equivalent) and 19 of 20, survivors 6, 22, 28 and 97 of this draw, traced in run B3 | PASS, 27 of 30 (1 more proved equivalent) and 19 of 20, survivors 7, 23, 29 and 97 of its draw, the same four mutants as S17's | sign-off S17; run B3; sign-off E2 |
@@ -137,7 +152,7 @@ three are equivalent and one (97, the skid register's valid held high) only shif
 | Data pin slew | at most 320 ps | 299.7 ps at SS, no pin over | 299.7 ps at SS, no pin over | sign-off S17; sign-off E2 |
 | Combine carry loop slack at SS | at least 60 ps | +183.9 ps at placement (run 3) | +64.06 ps on the final wires (35-bit add) | run 3; the ECO's change list (`late_change_report.txt`) |
 
-`signoff/pending` is empty: S17 left nothing open on the closed block.
+`signoff/pending` is empty: S17 left nothing open on the closed block of the earlier RTL, and no sign-off has yet run on the current one, so it lists nothing for it either.
 
 ## Layout of the repository
 
