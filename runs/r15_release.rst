@@ -3,8 +3,9 @@ Run 15: ``make signoff`` on the 32-entry decision queue
 
 Run 15 is ``make signoff`` in a fresh clone with an empty build folder, started at 20:06 on commit 7f0a0f9 (the
 32-entry decision queue and the shift mode that leaves ``scan_en`` free); the clone later took commit fc203df,
-which changed only the testbench and documents, so its stages are those of 7f0a0f9. It was still in detailed
-routing when the session ended, so it gave no routed database and no sign-off. Figures are the logs' own lines.
+which changed only the testbench and documents, so its stages are those of 7f0a0f9. It was stopped in detailed
+routing at 02:09, at 30% of its first pass, so that the session's work could land, and it gave no routed database
+and no sign-off. Figures are the logs' own lines.
 
 .. code-block:: text
 

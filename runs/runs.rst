@@ -192,7 +192,7 @@ the clock tree exists. Area is standard-cell area without the macros.
      - synthesis 2.7 min, floorplan 1.3 min, global placement 4.1 min, placement 39.1 min (1.6 GB), tree 14.3 min (2.9 GB), global routing 35.6 min (4.9 GB), detailed routing over 31 min and up to 42 GB before the end (``runs/r14_release.rst``)
    * - 15
      - 7f0a0f9 stages (32-entry decision queue, shift mode with scan_en free; flow as run 14)
-     - detailed routing, cut off by the end of the session; no GDS and no sign-off
+     - detailed routing, stopped at 30% of its first pass so that the session's work could land; no GDS and no sign-off
      - -1.36 placed; -54.47 at the tree; -34.74 at global routing, -39.67 after its hold session
      - -3.17 placed; -1377.84 at the tree; -703.64 at global routing
      - +14.67 at the tree; -3.80 at global routing
