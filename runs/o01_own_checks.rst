@@ -47,7 +47,22 @@ were made in the build folder and are not committed. Figures of the good runs co
      - 9 clock edges against the limit of 10, ``BENCH PASS``
      - ``LATENCY_ARGS=+max_latency=8``
      - ``BENCH FAIL``
+   * - ``scripts/check_views.py``, the constraints item (``check_constraints``: each mode's SDC read by OpenSTA on
+       the netlist, clocks, ports held by case analysis)
+     - the two modes' SDC written by ``write_sdc`` from the constraints of commit 26bfdc2 on run 15's global routing
+       database (placement parasitics), with the netlist written from that database; the item alone, called from a
+       short Python driver: ``PASS sdc/func`` (clk 941.18 ps, mgmt_clk 4000 ps, ``scan_en`` held at 0) and
+       ``PASS sdc/shift`` (both clocks 10000 ps, nothing held)
+     - a copy of the shift SDC with ``set_case_analysis 1`` on ``scan_en`` appended
+     - ``FAIL sdc/shift ... held {'scan_en': '1'}; 1 faults: scan_en held at 1, expected nothing``
+   * - ``scripts/check_views.py``, whole
+     - S17's views (18 of 18 items, under the closed block's sign-off in the README)
+     - an empty views folder and no final database
+     - ``FAIL views: no netlist ...`` and ``VIEWS CHECK FAIL`` (exit 1)
 
 The scan shift check reads the chains from the netlist, so a chain's length and inversion are not constants of the
 script. The reset simulation judges ``tx_data`` and ``tx_group`` only on a beat, since the interface leaves them
 without reset while ``tx_valid`` is low, and ``scan_out`` only in shift.
+
+The views check's other items (netlist and parasitics, LEF, GDS, timing models) have each not yet been run on a bad
+input of their own; only the constraints item and the check's stop on a missing netlist have been seen to fail.
