@@ -16,12 +16,16 @@ source $::env(SARDONYX_SDC)
 source [file join [file dirname [info script]] clock_nets.tcl]
 source [file join [file dirname [info script]] port_registers.tcl]
 source [file join [file dirname [info script]] cts_reports.tcl]
+source [file join [file dirname [info script]] gate_enable_guard.tcl]
 set core_clock_nets [clock_domain_nets clk]
 
 set_dont_use $::env(DONT_USE_CELLS)
 free_hold_cells
 set ::env(SETUP_SLACK_MARGIN) 20
+# Kept off the fan-in of clock gate enables (flow/gate_enable_guard.tcl)
+gate_enable_guard_begin
 repair_timing_helper -hold
+gate_enable_guard_end
 set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

@@ -67,8 +67,11 @@ foreach net [$block getNets] {
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
 eco_report "after slew repair"
 
-# Hold
+# Hold, kept off the fan-in of clock gate enables (flow/gate_enable_guard.tcl)
+source [file join [file dirname [info script]] gate_enable_guard.tcl]
+gate_enable_guard_begin
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+gate_enable_guard_end
 eco_report "after hold repair"
 
 # Clock moves

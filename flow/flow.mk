@@ -24,12 +24,12 @@ FLOORPLAN_HOOKS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/plan
 	flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_HOOKS = flow/config.mk flow/scan_stitch.tcl flow/fanout_tree.tcl flow/place_repair.tcl
 CTS_HOOKS = flow/config_post.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_reports.tcl flow/cts_hold.tcl \
-	flow/scan_restitch.tcl flow/clock_nets.tcl flow/port_registers.tcl
+	flow/scan_restitch.tcl flow/clock_nets.tcl flow/port_registers.tcl flow/gate_enable_guard.tcl
 GLOBAL_ROUTE_HOOKS = flow/config_post.mk flow/route.tcl flow/grt_pre.tcl flow/grt_post.tcl flow/grt_hold.tcl \
-	flow/cross_tap_hold.tcl
+	flow/cross_tap_hold.tcl flow/gate_enable_guard.tcl
 ROUTE_HOOKS = flow/config_post.mk
 ECO_HOOKS = flow/config_post.mk flow/clock_nets.tcl flow/port_registers.tcl flow/eco_extract.tcl flow/eco_clock.tcl \
-	flow/eco_repair.tcl flow/eco_route.tcl flow/eco.tcl
+	flow/eco_repair.tcl flow/eco_route.tcl flow/eco.tcl flow/gate_enable_guard.tcl
 FINAL_HOOKS = flow/config_post.mk flow/final_pre.tcl
 
 .PHONY: synth floorplan global-place place cts global-route route eco final gds place-report clock-report \

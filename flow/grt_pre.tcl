@@ -42,3 +42,25 @@ if {[info commands ::grt_stock_detailed_placement] eq ""} {
         uplevel 1 [list ::grt_stock_detailed_placement {*}$args]
     }
 }
+
+# Hold repair at global routing keeps off the fan-in of clock gate enables (flow/gate_enable_guard.tcl)
+# The stage's own repair, a call with neither -setup nor -hold, runs as its setup repair and then its
+# hold repair, each as the call would have run them, so that the guard can stand around the second;
+# the hold session's call (flow/grt_hold.tcl) gets the guard around it as it is.
+source [file join [file dirname [info script]] gate_enable_guard.tcl]
+if {[info commands ::grt_stock_repair_timing_helper] eq ""} {
+    rename ::repair_timing_helper ::grt_stock_repair_timing_helper
+    proc ::repair_timing_helper {args} {
+        if {[lsearch -exact $args -setup] >= 0} {
+            return [uplevel 1 [list ::grt_stock_repair_timing_helper {*}$args]]
+        }
+        if {[lsearch -exact $args -hold] < 0} {
+            uplevel 1 [list ::grt_stock_repair_timing_helper -setup {*}$args]
+            lappend args -hold
+        }
+        gate_enable_guard_begin
+        set status [catch {uplevel 1 [list ::grt_stock_repair_timing_helper {*}$args]} result options]
+        gate_enable_guard_end
+        return -options $options $result
+    }
+}
