@@ -32,7 +32,16 @@ in three wire buffers (about 130 ps of wire) and ends at slots clocked 150 ps ea
 
 Commit a65d652 starts that path at a copy of the threshold beside the window writer (design review F11). The
 worst endpoint, the egress pin gate's enable (-39.67 ps from ``tx_ready``), carries three hold buffers (about 106
-ps) on a segment that it shares with other egress registers; that cause is not yet traced. The tree also left the
+ps) on a segment that it shares with other egress registers. Traced after the run on its databases: the gate is
+clocked 271 ps before the register that the port budget counts from (466 against 737 ps), and the hold repairs,
+which weigh a buffer against the setup slack of register paths and not of clock gating checks, put delay on the
+NOR2 and AO21 that the enable shares with the egress port registers, whose hold they mended: at the tree an HB4
+(120 ps, enable -25.0 ps), at global routing the three BUFx2 after setup repair had taken the HB4 out. With the
+three buffers taken out and hold repaired again with the enables' fan-in kept from hold buffers
+(``r15_gate_enable_trial.tcl``, commit 0b7149d), the enable read +31.93 ps, ``tx_count[1]`` +26.78 ps of hold
+and the worst hold +13.22 ps over 0 endpoints (was -3.80 ps); worst setup stayed at -34.74 ps, on the dense flag.
+The window reader's row gates (-19.06 and -15.58 ps) carry no hold buffer: their enables end 25 cells from the
+reader's queue count, against gates clocked 262 ps before it. The tree also left the
 port registers from -11.8 to +57.2 ps of the mean late arrival (723.9 ps), above the 44 ps that the flavor ECO
 aims at, and detailed routing left 35,098 violations at 30% of its first pass.
 
