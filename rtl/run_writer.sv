@@ -37,20 +37,26 @@ module run_writer (
         logic         band_eol;
         logic [255:0] band_data;
 
+        logic         selected;
+
+        assign selected = beat_valid && beat_peer[2:1] == 2'(c);
+
         (* keep *) always_ff @(posedge clk) begin
             if (!rst_n) begin
                 band_valid <= 1'b0;
             end else begin
-                band_valid <= beat_valid && beat_peer[2:1] == 2'(c);
+                band_valid <= selected;
             end
         end
 
-        // Every channel keeps its own copy of the beat, which synthesis would otherwise merge into one register
+        // The control fields are held at zero in the channels that the beat is not for, so that every channel's copy
+        // differs from the others' and synthesis keeps one per channel, each with its own channel's loads; every use of
+        // them is qualified by band_valid. The data copies are kept by the attribute.
         (* keep *) always_ff @(posedge clk) begin
-            band_side <= beat_peer[0];
-            band_count <= beat_count;
-            band_last <= beat_last;
-            band_eol <= beat_eol;
+            band_side <= selected && beat_peer[0];
+            band_count <= selected ? beat_count : 3'd0;
+            band_last <= selected && beat_last;
+            band_eol <= selected && beat_eol;
             band_data <= beat_data;
         end
 
