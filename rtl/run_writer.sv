@@ -26,7 +26,9 @@ module run_writer (
     output logic          busy
 );
 
-    logic [3:0] channel_busy;
+    // Each channel's busy flag is reduced within the channel: the keep attribute makes it a cut point for
+    // synthesis, which otherwise chains the terms of all four channels across the die into one reduction.
+    (* keep *) logic [3:0] channel_busy;
 
     for (genvar c = 0; c < 4; c++) begin : channel
         // Band register above the channel
