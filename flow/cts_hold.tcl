@@ -5,7 +5,10 @@
 # session's database, with the same margins. Setup repair at global routing sees both corners again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 4_1_cts_setup.odb 4_cts.sdc
+# OpenSTA can't replace an input delay that has a reference pin (the timing update after it crashes),
+# and the tree session's 4_cts.sdc has them, so the database comes with placement's SDC, whose port
+# budgets have none, and the constraints below are read once over it.
+load_design 4_1_cts_setup.odb 3_place.sdc
 
 # Constraints with the built tree, as in flow/cts_post.tcl
 set_wire_rc -clock -layer M5
