@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before the RTL was written, against the requirements alone and apart from its writing. Each finding below is a case that fails on the plan as it stood, with the fix now in the specification and
 the test or run that covers it. Findings R1 to R11 come from the first review and S1 to S4 from a second reading of
-the plan. F1 to F7 were found by the project's own runs after the RTL was written. The ring that F1 introduced was
+the plan. F1 to F13 were found by the project's own runs after the RTL was written. The ring that F1 introduced was
 reviewed in the same way. Its one fault, an empty-list case of S4 in the plan's wording of the credit rule, was
 already closed in the RTL, and the plan now states the rule.
 
@@ -224,3 +224,23 @@ already closed in the RTL, and the plan now states the rule.
        the new value
      - Bench runs ``registers`` and ``window_edges`` (threshold writes and window decisions at every threshold
        edge) pass with the copy. No layout has run with it yet
+   * - F12
+     - Found at run 16's placement and tree. Setup missed by up to 70.1 ps at placement and 61.3 ps at the tree on
+       the fill counters, first rows and handover counts of run writer channels 1 to 3. The four channels' band
+       registers for the beat's side, count, last and end-of-list bits took the same inputs, synthesis merged them in
+       spite of their keep attribute, and the survivors' loads were dealt among the channels without regard to
+       place: channel 0's side register sat about 400 um from channel 0 and drove channels 1 and 2
+     - medium
+     - Each channel's control fields are held at zero unless the beat is for that channel, so no two copies take
+       the same inputs; every use of them is qualified by the channel's ``band_valid``
+     - The ingress unit bench and the bench, coverage and mutant checks pass with the change. Runs 17 and 18
+       carry it; run 17 had no path from the band registers among its six worst endpoints at placement
+   * - F13
+     - Found at run 17's placement. The run writer's registered busy flag missed setup by 434.4 ps after repair.
+       Synthesis had built the busy reduction of all four channels as one chain of seven AND gates whose stages lay
+       in different channels, so the path crossed the die back and forth (1,318 ps of arrival)
+     - high
+     - Each channel's busy flag carries a keep attribute, which makes it a cut point for synthesis: the flag is
+       reduced within its channel and one OR4 joins the four, so IDLE keeps its two-cycle delay
+     - The synthesized netlist has four local cones of five levels and an OR4. The bench, coverage and mutant
+       checks pass with the change. Run 18 carries it

@@ -202,6 +202,30 @@ the clock tree exists. Area is standard-cell area without the macros.
      - not read
      - 5,086 at the tree; 35 at global routing
      - synthesis 4.9 min, global placement 13.9 min, placement 66 min, tree 35 min, global routing 90 min (5.0 GB) (``runs/r15_release.rst``)
+   * - 16
+     - 889e27b stages to placement (threshold copy, scan_en's budgets), ff70412 stages from the tree (clock gate enable guard)
+     - global routing, when the session ended; the machine was then replaced, and no database or log is left
+     - -70.08 placed (-91.13 in the report, both corners); -61.28 at the tree
+     - -341.0 at the tree
+     - -12.27 at the tree
+     - not read
+     - not run
+     - 111,853 synthesized
+     - not read
+     - 4,709 hold endpoints repaired at the tree
+     - placement repair 2,772 s (``runs/r16_release.rst``)
+   * - 17
+     - 55d51f8 (band control fields kept apart)
+     - tree's hold session, which crashed (ORD-2018: the project SDC read over one with reference pins)
+     - -434.41 placed, one endpoint (the run writer's busy flag); -382.61 at the tree
+     - -514.60 placed; -382.61 at the tree
+     - not run
+     - not run
+     - not run
+     - not read
+     - not read
+     - not run
+     - synthesis 2.5 min, global placement 3.9 min, placement 60.3 min, tree setup 15.9 min (``runs/r17_release.rst``)
 
 Runs 6 and 7 left no database: the machine that ran them was replaced. Their figures are the flow logs' lines as read
 during the runs. Run 6 showed the layer adjustments of global routing at work (M2 42.07%, M3 41.05%, M4 43.71%, M5
@@ -345,8 +369,20 @@ Bench and sign-off runs on the RTL:
      - FAIL, 27 passed, slack failed: hold -7.2 ps at SS, -7.7 at TT, -5.5 at FF on one scan hop between clock taps 152 ps apart (both modes); its rows in runs/signoff.csv not kept
      - not read
      - not read
+   * - B5
+     - 55d51f8
+     - lock, design, bench, coverage, mutants; ECO revision: design, bench, coverage, mutants
+     - PASS, 15 of 15 bench items, coverage 3 of 3, mutants 27 of 30 (1 more proved equivalent) and 18 of 20; ECO revision 16 of 16, mutants 27 of 30 and 18 of 20; its parent commit's bench gives the same 3.873 and 3.999
+     - 3.873
+     - 3.999
+   * - B6
+     - e6e11dd
+     - lock, design, bench, coverage, mutants
+     - PASS, 15 of 15 bench items, coverage 3 of 3, mutants 27 of 30 (1 more proved equivalent) and 18 of 20
+     - 3.873
+     - 3.999
 
 Records: ``r01_first_synthesis.rst`` (run 1), ``r02_first_placement.rst`` (runs 2 and 3), ``r04_first_tree.rst``
 (run 4), ``r08_first_detailed_route.rst`` (runs 8 and 9, sign-off runs S8 and S9), ``r05_tree_to_gds.rst`` (run 5 and sign-off runs S5a and S5b), ``o01_own_checks.rst`` (own checks on bad inputs),
 ``r10_grid_and_tree.rst`` (run 10 and sign-off run S10), ``r11_closure.rst`` (run 11, sign-off runs S11 to S15, the
-placement density trial), ``r12_closure.rst`` (run 12), ``r13_run_time.rst`` (run 13), ``r14_release.rst`` (run 14), ``r15_release.rst`` (run 15), ``e01_late_change.rst`` (the late change on runs 11 and 12, sign-off runs E1 and E2), ``b02_workload_throughput.rst`` (runs B1 and B2), ``b03_mutants.rst`` (run B3).
+placement density trial), ``r12_closure.rst`` (run 12), ``r13_run_time.rst`` (run 13), ``r14_release.rst`` (run 14), ``r15_release.rst`` (run 15), ``r16_release.rst`` (run 16), ``r17_release.rst`` (run 17), ``e01_late_change.rst`` (the late change on runs 11 and 12, sign-off runs E1 and E2), ``b02_workload_throughput.rst`` (runs B1 and B2), ``b03_mutants.rst`` (run B3).
