@@ -25,7 +25,9 @@ set core_clock_nets [clock_domain_nets clk]
 set_dont_use $::env(DONT_USE_CELLS)
 free_hold_cells
 set ::env(SETUP_SLACK_MARGIN) 20
-# Kept off the fan-in of clock gate enables (flow/gate_enable_guard.tcl)
+# Kept off the fan-in of clock gate enables (flow/gate_enable_guard.tcl), whose scan inputs first get
+# nets of their own
+gate_enable_guard_split_scan
 gate_enable_guard_begin
 repair_timing_helper -hold
 gate_enable_guard_end

@@ -120,3 +120,40 @@ proc gate_enable_guard_end {} {
         slack [format %.2f $worst] ps"
     set ::gate_enable_guard_nets {}
 }
+
+# Scan inputs on guarded nets get a net of their own
+#
+# A register's output net can feed both an enable's fan-in and the scan input of the next register in
+# its chain. Guarded, that net takes no hold buffer, so the scan link would keep its hold miss. Each
+# such scan input is moved behind a buffer of its own, placed at the scan register, before the guarded
+# hold repair; the new net lies outside every enable's cone, so hold repair may delay it, and the
+# buffer delays only the scan path. A detailed placement must follow.
+proc gate_enable_guard_split_scan {{cell BUFx2_ASAP7_75t_R}} {
+    gate_enable_guard_begin
+    set loads {}
+    foreach net $::gate_enable_guard_nets {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI" && [[$inst getMaster] isSequential]} {
+                lappend loads [list $net $iterm]
+            }
+        }
+    }
+    gate_enable_guard_end
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set count 0
+    foreach load $loads {
+        lassign $load net iterm
+        set inst [$iterm getInst]
+        set name "[$inst getName]/SI"
+        set pins [get_pins -quiet $name]
+        if {[llength $pins] != 1} {
+            error "Gate enable guard: scan input $name not found in the timing network"
+        }
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell $cell -load_pins $pins -location [list [expr {double($x) / $dbu}] \
+            [expr {double($y) / $dbu}]] -buffer_name "guard_scan_$count" -net_name "guard_scan_net_$count"
+        incr count
+    }
+    puts "Gate enable guard: $count scan inputs on guarded nets moved behind a $cell each"
+}

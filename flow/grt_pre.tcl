@@ -43,7 +43,8 @@ if {[info commands ::grt_stock_detailed_placement] eq ""} {
     }
 }
 
-# Hold repair at global routing keeps off the fan-in of clock gate enables (flow/gate_enable_guard.tcl)
+# Hold repair at global routing keeps off the fan-in of clock gate enables (flow/gate_enable_guard.tcl),
+# whose scan inputs first get nets of their own
 # The stage's own repair, a call with neither -setup nor -hold, runs as its setup repair and then its
 # hold repair, each as the call would have run them, so that the guard can stand around the second;
 # the hold session's call (flow/grt_hold.tcl) gets the guard around it as it is.
@@ -58,6 +59,7 @@ if {[info commands ::grt_stock_repair_timing_helper] eq ""} {
             uplevel 1 [list ::grt_stock_repair_timing_helper -setup {*}$args]
             lappend args -hold
         }
+        gate_enable_guard_split_scan
         gate_enable_guard_begin
         set status [catch {uplevel 1 [list ::grt_stock_repair_timing_helper {*}$args]} result options]
         gate_enable_guard_end
