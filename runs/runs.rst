@@ -226,6 +226,18 @@ the clock tree exists. Area is standard-cell area without the macros.
      - not read
      - not run
      - synthesis 2.5 min, global placement 3.9 min, placement 60.3 min, tree setup 15.9 min (``runs/r17_release.rst``)
+   * - 18
+     - dcc7abd (band fields, busy cut points, tree hold session on placement's SDC)
+     - detailed routing, in its second pass when this row was written
+     - -7.86 placed; met at the tree's setup session; +15.60 at global routing after its hold session
+     - -54.65 placed; 0 at global routing
+     - -28.67 after the tree's hold session; -14.85 at global routing (one scan input on a guarded net)
+     - 0 at global routing (24.83% used)
+     - 47,621 after pass 0
+     - 112,411 synthesized
+     - not read
+     - 4,518 at the tree; 147 and 2,333 at global routing
+     - synthesis 2.7 min, global placement 4.1 min, placement 46.4 min, tree 14.8 min, global routing 46.7 min, detailed routing's first pass 31.4 min at 44.1 GB (``runs/r18_release.rst``)
 
 Runs 6 and 7 left no database: the machine that ran them was replaced. Their figures are the flow logs' lines as read
 during the runs. Run 6 showed the layer adjustments of global routing at work (M2 42.07%, M3 41.05%, M4 43.71%, M5
@@ -385,4 +397,4 @@ Bench and sign-off runs on the RTL:
 Records: ``r01_first_synthesis.rst`` (run 1), ``r02_first_placement.rst`` (runs 2 and 3), ``r04_first_tree.rst``
 (run 4), ``r08_first_detailed_route.rst`` (runs 8 and 9, sign-off runs S8 and S9), ``r05_tree_to_gds.rst`` (run 5 and sign-off runs S5a and S5b), ``o01_own_checks.rst`` (own checks on bad inputs),
 ``r10_grid_and_tree.rst`` (run 10 and sign-off run S10), ``r11_closure.rst`` (run 11, sign-off runs S11 to S15, the
-placement density trial), ``r12_closure.rst`` (run 12), ``r13_run_time.rst`` (run 13), ``r14_release.rst`` (run 14), ``r15_release.rst`` (run 15), ``r16_release.rst`` (run 16), ``r17_release.rst`` (run 17), ``e01_late_change.rst`` (the late change on runs 11 and 12, sign-off runs E1 and E2), ``b02_workload_throughput.rst`` (runs B1 and B2), ``b03_mutants.rst`` (run B3).
+placement density trial), ``r12_closure.rst`` (run 12), ``r13_run_time.rst`` (run 13), ``r14_release.rst`` (run 14), ``r15_release.rst`` (run 15), ``r16_release.rst`` (run 16), ``r17_release.rst`` (run 17), ``r18_release.rst`` (run 18), ``e01_late_change.rst`` (the late change on runs 11 and 12, sign-off runs E1 and E2), ``b02_workload_throughput.rst`` (runs B1 and B2), ``b03_mutants.rst`` (run B3).

@@ -21,14 +21,23 @@ entries, so that windows of one survivor keep the root at full rate (3.989 entri
 `window_rates` run, against 2.398 before), and let the shift mode leave `scan_en` free, so that sign-off times its
 paths to every scan mux and clock gate at 10 ns for setup and hold. Commit 26bfdc2 gives `scan_en` a second input
 budget against `mgmt_clk` for its loads there, and commit a65d652 starts the dense flag's path at a copy of the
-threshold beside the window writer. The bench passes on the current RTL (11 runs, 15 of 15 items, with coverage 100%
-and mutants 27 of 30 and 18 of 20 on commit fc203df; the ECO revision's 16 of 16 items, coverage 100%, mutants 27
-of 30 and 18 of 20 on commit 26bfdc2). Run 15, `make signoff` from a clean clone on commit 7f0a0f9's stages, was
-stopped in detailed routing so that this work could land, with setup at -39.67 ps at global routing (`runs/r15_release.rst`), so
-no layout of the current RTL has been routed or signed off, and the constraints of 26bfdc2 and the threshold copy of
-a65d652 have been through no layout. Everything below about S17 and E2 describes the RTL before commit 7f0a0f9
-(16-entry queue) under the earlier shift mode, which held `scan_en` at 1 and so timed none of its paths; those
-databases are no longer the design's.
+threshold beside the window writer. Two later RTL changes mend misses that runs 16 and 17 found in the run writer,
+each with its reason in the design review (F12, F13): each channel's band control fields are held at zero unless the
+beat is for that channel (commit 55d51f8), so that synthesis keeps one copy per channel, and each channel's busy flag
+is a synthesis cut point (commit e6e11dd), so that the busy reduction no longer crosses the die seven times. The flow
+keeps hold repair off the fan-in of clock gate enables with little setup slack (commit 0b7149d) and loads the tree's
+hold session with placement's SDC (commit dcc7abd). The bench passes on the current RTL (run B6 on commit e6e11dd: 15
+of 15 items, coverage 100%, mutants 27 of 30 and 18 of 20, 3.873 and 3.999 entries a cycle; the ECO revision's 16 of
+16 items, coverage 100%, mutants 27 of 30 and 18 of 20 on commit 55d51f8, run B5). Run 18, `make signoff` from a clean
+clone on commit dcc7abd, was in detailed routing when this status was written (`runs/r18_release.rst`): placement
+ended at -7.86 ps, the tree met setup, and global routing ended with no overflow (24.83% used), setup +15.60 ps and
+one hold miss, -14.85 ps on the scan input of `u_formatter.u_window_writer.input_entry[1][35]`, whose net the clock
+gate enable guard had kept from hold buffers. Commit 7fd5a7f gives such scan inputs a buffer and a net of their own
+before each guarded hold repair (a probe on run 18's tree read +90.3 ps on that link with it); no full run has had
+that change yet, so the next `make signoff` redoes the tree and global routing. Runs 16 and 17 gave no routed database
+(`runs/r16_release.rst`, `runs/r17_release.rst`). So no layout of the current RTL has been routed or signed off.
+Everything below about S17 and E2 describes the RTL before commit 7f0a0f9 (16-entry queue) under the earlier shift
+mode, which held `scan_en` at 1 and so timed none of its paths; those databases are no longer the design's.
 
 **Closed block: `SIGNOFF PASS` in sign-off S17** (`signoff run signoff/sardonyx_are.toml -D flow=flow --record`,
 both modes, every corner, 28 checks passed, nothing pending). It ran on run 12, whose every stage, synthesis to GDS,
@@ -93,7 +102,7 @@ through `make` on commits aa70d3f to 93148ea with a few stamps and lists made by
 the scan chain flush and X-reset own checks pass on its netlist. E1, the same run without `--record`, failed only on
 the record check, since the run table had no rows for the ECO revision yet.
 
-Known weaknesses: run time. Run 12's stages took about nine hours; run 13 (`runs/r13_run_time.rst`), the same
+Known weaknesses: run time. A whole `make signoff` from a clean checkout still takes more than six hours: run 18 (`runs/r18_release.rst`) reached detailed routing in 2 hours (placement 46 minutes, tree 15, global routing 47), and detailed routing takes about 110 minutes at 44 GB, the flavor ECO about 18, fill and GDS about 14, and the two sign-offs with the late change about 1 hour 40 minutes, so a run spans sessions and resumes from its stage stamps. In a probe of run 18's tree hold session, one scan link read +17.9 ps of hold at FF in the repair's own view and -28.67 ps after legalization and a new estimate, which is not understood; global routing's hold repairs mended it. The flavor ECO's guarded hold repair (`flow/eco_repair.tcl`) does not give scan inputs on guarded nets a net of their own, as the tree and global routing now do. Run 12's stages took about nine hours; run 13 (`runs/r13_run_time.rst`), the same
 design from a clean build folder on commit e6d86ab's stages, took 47 minutes from synthesis to placement (run 12:
 2 hours 31 minutes; the scan enable's 29,339 loads now get a buffer tree by location before design repair, and
 placement's repairs see the slow corner alone), 22 minutes for the tree, 52 for global routing (setup +21.7 ps,
