@@ -102,7 +102,14 @@ through `make` on commits aa70d3f to 93148ea with a few stamps and lists made by
 the scan chain flush and X-reset own checks pass on its netlist. E1, the same run without `--record`, failed only on
 the record check, since the run table had no rows for the ECO revision yet.
 
-Known weaknesses: run time. A whole `make signoff` from a clean checkout still takes more than six hours: run 18 (`runs/r18_release.rst`) reached detailed routing in 2 hours (placement 46 minutes, tree 15, global routing 47), and detailed routing takes about 110 minutes at 44 GB, the flavor ECO about 18, fill and GDS about 14, and the two sign-offs with the late change about 1 hour 40 minutes, so a run spans sessions and resumes from its stage stamps. In a probe of run 18's tree hold session, one scan link read +17.9 ps of hold at FF in the repair's own view and -28.67 ps after legalization and a new estimate, which is not understood; global routing's hold repairs mended it. The flavor ECO's guarded hold repair (`flow/eco_repair.tcl`) does not give scan inputs on guarded nets a net of their own, as the tree and global routing now do. Run 12's stages took about nine hours; run 13 (`runs/r13_run_time.rst`), the same
+Known weaknesses: run time. A whole `make signoff` from a clean checkout still takes more than six hours: run 18
+(`runs/r18_release.rst`) reached detailed routing in 2 hours (placement 46 minutes, tree 15, global routing 47), and
+detailed routing takes about 110 minutes at 44 GB, the flavor ECO about 18, fill and GDS about 14, and the two
+sign-offs with the late change about 1 hour 40 minutes, so a run spans sessions and resumes from its stage stamps. In
+a probe of run 18's tree hold session, one scan link read +17.9 ps of hold at FF in the repair's own view and -28.67
+ps after legalization and a new estimate, which is not understood; global routing's hold repairs mended it. The flavor
+ECO's guarded hold repair (`flow/eco_repair.tcl`) does not give scan inputs on guarded nets a net of their own, as the
+tree and global routing now do. Run 12's stages took about nine hours; run 13 (`runs/r13_run_time.rst`), the same
 design from a clean build folder on commit e6d86ab's stages, took 47 minutes from synthesis to placement (run 12:
 2 hours 31 minutes; the scan enable's 29,339 loads now get a buffer tree by location before design repair, and
 placement's repairs see the slow corner alone), 22 minutes for the tree, 52 for global routing (setup +21.7 ps,
