@@ -209,7 +209,46 @@ while {$changed} {
 puts "ECO: [dict size $cone] cells behind the changed endpoints, [dict size $removable] of them feed nothing else"
 
 # Scan links around the registers that go
-# The next register on the chain takes the scan input of the one that goes.
+# The next register on the chain takes the scan input of the one that goes. The link may pass through
+# the flow's hold buffers (a buffer or delay cell whose output reaches only scan inputs): the first
+# of them then takes the scan input instead, and the link keeps its hold delay.
+proc scan_link_load {load depth} {
+    set pin [[$load getMTerm] getName]
+    set inst [$load getInst]
+    if {$pin eq "SI"} {
+        return 1
+    }
+    if {$pin ne "A"} {
+        return 0
+    }
+    if {[string match scan_out_buffer_* [$inst getName]]} {
+        return 1
+    }
+    set master [[$inst getMaster] getName]
+    if {$depth >= 8 || !([string match BUF* $master] || [string match HB* $master])} {
+        return 0
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        return 0
+    }
+    set net [$output getNet]
+    if {[llength [$net getBTerms]] > 0} {
+        return 0
+    }
+    set loads 0
+    foreach next [$net getITerms] {
+        if {$next eq $output} {
+            continue
+        }
+        if {![$next isInputSignal] || ![scan_link_load $next [expr {$depth + 1}]]} {
+            return 0
+        }
+        incr loads
+    }
+    return [expr {$loads > 0}]
+}
+set relinked_buffers 0
 foreach name $removed_registers {
     set inst [find_inst $name]
     set scan_in [$inst findITerm SI]
@@ -219,8 +258,10 @@ foreach name $removed_registers {
     set previous [$scan_in getNet]
     set output [[$inst findITerm QN] getNet]
     foreach load [$output getITerms] {
-        if {[$load isInputSignal] && [[$load getMTerm] getName] in {SI A} &&
-                ([[$load getMTerm] getName] eq "SI" || [string match scan_out_buffer_* [[$load getInst] getName]])} {
+        if {[$load isInputSignal] && [scan_link_load $load 0]} {
+            if {[[$load getMTerm] getName] eq "A" && ![string match scan_out_buffer_* [[$load getInst] getName]]} {
+                incr relinked_buffers
+            }
             $load disconnect
             $load connect $previous
         }
@@ -234,6 +275,7 @@ foreach name $removed_registers {
     }
     dict set removable $name 1
 }
+puts "ECO: $relinked_buffers hold buffers on scan links of removed registers now follow the previous link"
 
 # Removal
 set removed_cells [lsort [dict keys $removable]]
