@@ -693,8 +693,11 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 
 # Fill under the new cells
-# Fill cells within 3 um of a new cell's first place make room for legalization. The places are
-# binned on a 3 um grid, so each fill cell looks at its own bin and the eight around it.
+# Fill cells near a new cell's first place make room for legalization. The places are binned on a
+# 3 um grid, and each new cell frees the fill of its own bin and the eight around it. Fill marks the
+# free sites, and the kept cells stay where they are, so where no row of that square holds a run of
+# abutting fill at least two sites wider than the cell (a dense region), the square grows a bin at a
+# time, up to 10 bins each way, until one does.
 set fill_masters [dict create]
 if {[env_var_exists_and_non_empty FILL_CELLS]} {
     foreach master_name $::env(FILL_CELLS) {
@@ -702,32 +705,82 @@ if {[env_var_exists_and_non_empty FILL_CELLS]} {
     }
 }
 set bin [expr {3 * $dbu}]
-set bins [dict create]
-foreach inst $new_insts {
-    lassign [$inst getLocation] x y
-    dict set bins "[expr {$x / $bin}] [expr {$y / $bin}]" 1
-}
-set fill_removed 0
+set fill_bins [dict create]
 foreach inst [$block getInsts] {
-    if {![dict exists $fill_masters [[$inst getMaster] getName]]} {
+    set master [$inst getMaster]
+    if {![dict exists $fill_masters [$master getName]]} {
         continue
     }
     lassign [$inst getLocation] x y
-    set bin_x [expr {$x / $bin}]
-    set bin_y [expr {$y / $bin}]
-    set near 0
-    foreach dx {-1 0 1} {
-        foreach dy {-1 0 1} {
-            if {[dict exists $bins "[expr {$bin_x + $dx}] [expr {$bin_y + $dy}]"]} {
-                set near 1
+    set key "[expr {$x / $bin}] [expr {$y / $bin}]"
+    dict lappend fill_bins $key $inst
+}
+# Widest run of abutting fill in one row among the given bins
+proc widest_fill_run {fill_bins keys} {
+    set rows [dict create]
+    foreach key $keys {
+        if {[dict exists $fill_bins $key]} {
+            foreach inst [dict get $fill_bins $key] {
+                lassign [$inst getLocation] x y
+                dict lappend rows $y [list $x [expr {$x + [[$inst getMaster] getWidth]}]]
             }
         }
     }
-    if {$near} {
-        odb::dbInst_destroy $inst
-        incr fill_removed
+    set widest 0
+    dict for {y spans} $rows {
+        set run_start -1
+        set run_end -1
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span left right
+            if {$left != $run_end} {
+                set run_start $left
+            }
+            set run_end $right
+            set widest [expr {max($widest, $run_end - $run_start)}]
+        }
+    }
+    return $widest
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set free_bins [dict create]
+set widened 0
+foreach inst $new_insts {
+    lassign [$inst getLocation] x y
+    set bin_x [expr {$x / $bin}]
+    set bin_y [expr {$y / $bin}]
+    set master [$inst getMaster]
+    set need [expr {[$master getWidth] + 2 * $site_width}]
+    for {set reach 1} {$reach <= 10} {incr reach} {
+        set keys {}
+        for {set dx -$reach} {$dx <= $reach} {incr dx} {
+            for {set dy -$reach} {$dy <= $reach} {incr dy} {
+                lappend keys "[expr {$bin_x + $dx}] [expr {$bin_y + $dy}]"
+            }
+        }
+        if {[widest_fill_run $fill_bins $keys] >= $need} {
+            break
+        }
+    }
+    set reach [expr {min($reach, 10)}]
+    if {$reach > 1} {
+        incr widened
+    }
+    for {set dx -$reach} {$dx <= $reach} {incr dx} {
+        for {set dy -$reach} {$dy <= $reach} {incr dy} {
+            dict set free_bins "[expr {$bin_x + $dx}] [expr {$bin_y + $dy}]" 1
+        }
     }
 }
+set fill_removed 0
+foreach key [dict keys $free_bins] {
+    if {[dict exists $fill_bins $key]} {
+        foreach inst [dict get $fill_bins $key] {
+            odb::dbInst_destroy $inst
+            incr fill_removed
+        }
+    }
+}
+puts "ECO: $widened new cells found no run of fill wide enough in the nine bins around them"
 puts "ECO: $fill_removed fill cells removed near the new cells"
 
 # Legalization of the new cells only
