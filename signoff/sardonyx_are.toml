@@ -63,3 +63,9 @@ scheme = "reset"
 modes = ["func"]
 from = ["rst_n", "mgmt_rst_n"]
 reason = "asynchronous resets, released through reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+modes = ["shift"]
+from = ["rst_n", "mgmt_rst_n"]
+reason = "asynchronous resets in shift mode, where scan_en is free: the same reset synchronizers release them"
