@@ -96,6 +96,31 @@ The late change (``make late-eco``) on run 19's closed database stopped twice, e
   held no gap as wide as the cell. Commit ebc7410 widens the freed square until one row holds a wide enough
   run of fill (1 cell needed it here); legalization then placed all 2,131 new or changed cells.
 
-The late change then ran in a ``make late-eco`` of its own (the first ``make signoff``'s second branch had
-stopped, and its ECO sign-off step was taken out of that run so that it would not start a second late change
-beside this one).
+The late change then ran in a ``make late-eco`` of its own, started by hand beside the closed block's
+sign-off. The shell of ``make signoff`` that would next have run ``eco-views`` and ``eco-signoff-run`` was stopped
+first, so that it would not start a second late change in the same folder; ``make signoff`` therefore ended with
+exit 2.
+
+Sign-off S21
+------------
+
+``signoff run signoff/sardonyx_are.toml -D flow=flow --record`` with a folder of its own, on the same database,
+configuration of commit 612e8a0, the locked limits beside the clone, 02:13 to 03:20:
+
+.. code-block:: text
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  crossings    9 of 9 items passed, 335 s
+    PASS  slack        48 of 48 items passed, 1658 s
+    PASS  routing      6 of 6 items passed, 3965 s
+    SIGNOFF PASS sardonyx_are: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every figure equals S20's. Its rows of ``runs/signoff.csv`` are the closed block's; the ECO revision's rows are
+still E2's.
+
+Not done
+--------
+
+When this record was written the late change on run 19's database was routing its second window (its router
+had stopped with DRT-1231 and was run again with the named kept nets unwired, as the script provides); the ECO
+revision's views and sign-off had not run.

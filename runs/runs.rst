@@ -393,6 +393,18 @@ Bench and sign-off runs on the RTL:
      - FAIL, 27 passed, slack failed: hold -7.2 ps at SS, -7.7 at TT, -5.5 at FF on one scan hop between clock taps 152 ps apart (both modes); its rows in runs/signoff.csv not kept
      - not read
      - not read
+   * - S20
+     - run 19, 6_final.odb of make signoff (commit 30c786d)
+     - signoff run signoff/sardonyx_are.toml -D flow=flow --record, from make signoff, 55 minutes
+     - FAIL, 26 passed: crossings, six reset crossings of shift mode with no entry; lock not applicable (the clone had no locked limits beside it); own checks and views check PASS
+     - 3.873
+     - 3.999
+   * - S21
+     - the same database, configuration of commit 612e8a0
+     - signoff run signoff/sardonyx_are.toml -D flow=flow --record --out (a folder of its own), 1 hour 8 minutes
+     - PASS, 28 passed; setup +7.617 ps at SS, hold +7.754 ps at FF; runs/signoff.csv rows of sardonyx_are written
+     - 3.873
+     - 3.999
    * - B5
      - 55d51f8
      - lock, design, bench, coverage, mutants; ECO revision: design, bench, coverage, mutants
