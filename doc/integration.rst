@@ -2,9 +2,9 @@ Integration notes
 =================
 
 These notes are for the SmartNIC top. The outline and the pin order are fixed since RTL freeze, and the figures
-below come from the sign-off run that each names. Sign-off S17 (run 12's routed layout with its flavor ECO, every
-stage run through ``make``, see the README) passed; the layout that release 1.0 hands off may still come from a later
-run, whose figures then replace these.
+below come from the sign-off run that each names. Sign-off S21 (run 19's routed layout with its flavor ECO, see the
+README) passed; the layout that release 1.0 hands off may still come from a later run, whose figures then replace
+these.
 
 Clocks and budgets
 ------------------
@@ -12,7 +12,7 @@ Clocks and budgets
 The port budgets of the Sardonyx-ARE interface document (375 ps for ingress and credits, 420 ps for egress, 2.0 ns
 for the register port, 30% of the period for scan) count from the mean clock arrival over the block's registers of
 each clock, midway between early and late. The top must balance the neighbors' registers to that arrival. Sign-off
-S17 (run 12's routed layout with its flavor ECO) measured these means from the clock pins:
+S21 (run 19's routed layout with its flavor ECO) measured these means from the clock pins:
 
 .. list-table::
    :header-rows: 1
@@ -22,13 +22,13 @@ S17 (run 12's routed layout with its flavor ECO) measured these means from the c
      - TT
      - FF
    * - ``clk`` (1.0625 GHz)
-     - 599.6 ps
-     - 458.4 ps
-     - 379.0 ps
+     - 600.5 ps
+     - 460.7 ps
+     - 381.7 ps
    * - ``mgmt_clk`` (250 MHz)
-     - 111.7 ps
-     - 81.1 ps
-     - 64.6 ps
+     - 110.7 ps
+     - 80.5 ps
+     - 64.2 ps
 
 The block's port registers lie within 5% of the period of that mean at every corner (sign-off's port skew check,
 47.06 ps for ``clk``). ``clk`` and ``mgmt_clk`` are asynchronous, and the block needs no relation between them.
@@ -45,14 +45,14 @@ Supplies and power
 ------------------
 
 ``VDD`` and ``VSS`` reach the block on M9 only, as the pin shapes of the block's grid (234 for ``VDD`` and 237 for
-``VSS`` in sign-off S17), which the top's grid lands on directly. Signal pins sit on M5 and M7. Sign-off S17 counted
-174.3 mW on the workload run at TT in functional mode, SRAMs included, with a static drop of 1.24% at worst from those
+``VSS`` in sign-off S21), which the top's grid lands on directly. Signal pins sit on M5 and M7. Sign-off S21 counted
+174.9 mW on the workload run at TT in functional mode, SRAMs included, with a static drop of 1.06% at worst from those
 pins, against 3% allowed.
 
 Scan
 ----
 
-The block has 16 chains of mux-scan flops. Chains 0 to 14 run on ``clk``, 1,931 to 1,939 registers each in run 12, from
+The block has 16 chains of mux-scan flops. Chains 0 to 14 run on ``clk``, 1,947 to 1,957 registers each in run 19, from
 ``scan_in[n]`` to ``scan_out[n]``, and chain 15 runs on ``mgmt_clk`` with 125 registers. ``scan_en`` selects shift for
 all chains and is held low in functional operation. The reset synchronizers' flops have asynchronous resets and no
 scan twin, so they are not on any chain. Shift is timed at 10 ns on both clocks (the ``shift`` mode), with ``scan_en``
@@ -86,15 +86,15 @@ a LEF abstract (signal pins on M5 and M7, supplies on M9, every routing layer bl
 the three corners (the kit has one set of extraction rules), the SDC of ``func`` and ``shift`` as sign-off reads them,
 and a Liberty timing model for each mode and corner, each written in a session with that corner alone and from an
 SDC without driving cells. ``make views-check`` reads each view back with the tool that consumes it (OpenSTA for the
-netlist, SPEF, SDC and models, OpenROAD for the LEF, KLayout for the GDS). The views of S17's database (run 12) were built
-by ``make views-check`` and read back so (18 of 18 items, 14 minutes at 5.8 GB).
+netlist, SPEF, SDC and models, OpenROAD for the LEF, KLayout for the GDS). The views of S21's database (run 19) were built
+by ``make views-check`` in ``make signoff`` and read back so (VIEWS CHECK PASS).
 
 Late change
 -----------
 
 The ECO revision (the specification, Late change) clamps the combine's sums to the signed 32-bit limits and adds the
 sticky overflow flag, ``ERRORS`` bit 3, with the outline, the pins, the pin order and the SRAM macros where they
-are. ``make late-eco`` made it on S17's database (run 12): it removed 768 cells that fed only the changed logic cones
+are. It is not yet signed off on run 19's database. ``make late-eco`` made it on S17's database (run 12) of the earlier RTL: it removed 768 cells that fed only the changed logic cones
 and 12,933 fill cells around the new cells, added 2,083 cells (27 scan flops among them, stitched into the nearest
 ``clk`` chains: chain 3 has 1,951 registers, the others 1,931 to 1,940), left every other start cell in its place and
 size, routed the 3,012 changed nets in three windows of the database (moving 136 kept nets beside them), and then
