@@ -48,18 +48,26 @@ check-floorplan: global-place
 check-placed: place
 	openroad -exit -no_init -python scripts/check_floorplan.py $(FLOW_RESULTS)/3_place.odb
 
-# Every stage to GDS, the closed block's views, its sign-off and the own checks, then the late change
-# on the closed database with its views and sign-off; hours, outside CI. The ECO's part runs in a make
-# of its own, whose stage hashes read the closed database once it exists.
-# The closed block's reports, views, sign-off and own checks run beside the late change, which only
-# reads the closed database. The ECO revision's sign-off follows both, since each sign-off writes its
-# rows of runs/signoff.csv, and its views are built and read back beside it. Each pair runs to its end
-# whatever the other does.
-.PHONY: signoff signoff-closed signoff-late
+# Every stage to GDS, then one after the other: the closed block's views, its sign-off and the own
+# checks; the late change on the closed database; the ECO revision's views and sign-off. Hours, outside CI.
+# No two of these parts run side by side, since a sign-off and the late change together need more than
+# the 46 GiB that the machine has free: on run 11's database the late change's window route of long nets
+# took 27.4 GB and the ECO revision's sign-off 23.7 GB (record "Late change trial on run 11's final database").
+# The late change runs in a make of its own, whose stage hashes read the closed database once it exists.
+# The ECO revision's views and sign-off run only when the late change has finished, since without its
+# final database they can only fail on missing files; make signoff then says which part stopped and
+# exits 1. The closed block's part runs whatever the late change does, and the late change whatever the
+# closed block's part does.
+.PHONY: signoff signoff-closed
 signoff: gds
 	status=0; \
-	$(MAKE) --no-print-directory --keep-going -j2 signoff-closed signoff-late || status=1; \
-	$(MAKE) --no-print-directory --keep-going -j2 eco-views eco-signoff-run || status=1; \
+	$(MAKE) --no-print-directory --keep-going signoff-closed || { status=1; echo "make signoff: the closed block's part failed"; }; \
+	if $(MAKE) --no-print-directory late-eco; then \
+		$(MAKE) --no-print-directory eco-signoff || { status=1; echo "make signoff: the ECO revision's views or sign-off failed"; }; \
+	else \
+		status=1; \
+		echo "make signoff: the late change stopped (make late-eco, logs in $(ECO_LOGS)), so the ECO revision's views and sign-off were not run"; \
+	fi; \
 	exit $$status
 
 signoff-closed: clock-report pictures pin-order-check views-check
@@ -67,9 +75,6 @@ signoff-closed: clock-report pictures pin-order-check views-check
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(notdir $(FLOW_WORK)) --record || status=1; \
 	scripts/own_checks.sh $(FLOW_RESULTS) build/own_checks || status=1; \
 	exit $$status
-
-signoff-late:
-	$(MAKE) --no-print-directory late-eco
 
 # Pin order page for the neighbors
 # Pins are placed with the floorplan and never move after it, so the page is written from global placement.

@@ -140,12 +140,16 @@ change's stage stamps. `make -n` on these targets runs the recipes that call `ma
 benches, and `make check-placed` holds the legalized placement to the floorplan plan. A stage is redone when the
 content of its inputs changes.
 
-`make signoff` rebuilds every stage from a clean checkout to GDS. Then two branches run side by side: the closed
-block's clock tree figures, layout picture, pin order check, hand-off views (built and read back), the whole
+`make signoff` rebuilds every stage from a clean checkout to GDS. Then three parts run one after the other: the
+closed block's clock tree figures, layout picture, pin order check, hand-off views (built and read back), the whole
 `signoff run` and the own checks (`scripts/own_checks.sh`: scan shift through every chain, the four-state reset
-simulation, the Vt share, the floorplan check on the final layout and the latency bench); and the late change on
-the closed database (`make late-eco`, in `FLOW_WORK` with `_eco` appended). The ECO revision's sign-off follows,
-beside its views. It takes hours and runs outside CI. Its `signoff run --record` writes `runs/signoff.csv`, which the next
+simulation, the Vt share, the floorplan check on the final layout and the latency bench); the late change on the
+closed database (`make late-eco`, in `FLOW_WORK` with `_eco` appended); and, only when the late change has finished,
+the ECO revision's views and sign-off (`make eco-signoff`). No two parts run side by side, since a sign-off and the
+late change's window route together need more memory than the 46 GiB that the machine has free (23.7 GB and
+27.4 GB on run 11's database, `runs/e01_late_change.rst`). When the late change stops, `make signoff` says so, runs neither the ECO
+revision's views nor its sign-off (they would only fail on the missing database), and exits with an error. It
+takes hours and runs outside CI. Each `signoff run --record` writes its rows of `runs/signoff.csv`, which the next
 whole run compares against, and `make pictures` writes the pictures in `doc/images/`.
 
 Build products go to `build/`.
