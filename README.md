@@ -35,14 +35,28 @@ crossings of shift mode, which the configuration then listed (commit 612e8a0); S
 specified, modelled and written as patches in `eco/` that `make eco-sources` applies to a copy, and `make late-eco`
 puts it into a closed database. On run 19's database it stopped twice on cases that run 12's database did not have (a
 hold buffer on a removed register's scan link, and no gap in the fill for one added register), which commits 64f2498
-and ebc7410 mend; after them its synthesis, cone edit and legalization of all 2,131 new or changed cells ran, and it
-was routing its windows when this status was written, with the ECO revision's views and sign-off still to come. E2,
-the last ECO sign-off that passed, was on S17's database of the earlier RTL.
+and ebc7410 mend; after them its synthesis, cone edit and legalization of all 2,131 new or changed cells ran, and
+its window route was stopped unfinished with run 19's work. No routed ECO database of the current design is on
+record, and the ECO revision's views and sign-off have not run on one. E2, the last ECO sign-off that passed, was
+on S17's database of the earlier RTL.
+
+**`make signoff` on a clean checkout: not passed.** The last one to run to its end, on a clean checkout of commit
+7fe93f9 on two machines, exited 2: the ECO revision's sign-off found no final database in `build/flow_eco`
+(`SIGNOFF FAIL sardonyx_are_eco`, 6 passed, 17 failed, among them gatesim on the missing `6_final.odb` and goals on
+the die area that could not be measured). `make signoff` runs the closed block's part, the late change and the ECO
+revision's views and sign-off one after the other, the last only once the late change has finished (Building and
+testing, below), and in that order it has not yet run to its end. Run 20 (`runs/r20_clean_checkout.rst`), `make gds`
+from a clean checkout, gave the figures of runs 18 and 19 at every stage through global routing (placed -7.857 ps,
+4,519 hold buffers at the tree, no overflow, setup +17.62 ps and hold +1.45 ps, 126,295 cells) and was stopped at
+the start of detailed routing, which would take about 3 h 40 min on its host: there placement's setup repair, from
+run 18's start to run 18's end, took 3,695 s against 2,457 s.
 
 Release 1.0 is not declared: S21 does not come from one `make signoff` on a clean checkout within 6 hours. Run 18
 and run 19 together took about 2 hours to placement, 15 minutes for the tree, 51 for global routing, 2 hours 27
 minutes for detailed routing at 45.2 GB (above the 40 GiB allowed for one step), 20 for the flavor ECO to GDS, and
-about an hour for the closed block's sign-off, so a run spans sessions and resumes from its stage stamps.
+about an hour for the closed block's sign-off, so a run is resumed from its stage stamps. The late change and the ECO revision's views and sign-off come
+after that hour (on run 11's database about 31 minutes of window routes and 51.6 minutes of views and ECO
+sign-off, `runs/e01_late_change.rst`).
 
 | Sign-off | Database | Verdict | Misses |
 |---|---|---|---|
