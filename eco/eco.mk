@@ -186,7 +186,8 @@ eco-views: late-eco
 # Sign-off of the ECO revision against the closed database that it started from. The run table
 # (runs/signoff.csv) holds the ECO revision's figures in rows of their own (sardonyx_are_eco), which
 # sign-off's record check compares against, so this run is recorded too. eco-signoff-run is the
-# sign-off alone, for make signoff, which has built the views before it.
+# sign-off alone, for an ECO database whose views are built; it does not wait for the late change, so
+# on a folder without the ECO revision's final database sign-off fails on the missing files.
 eco-signoff: eco-views
 	$(MAKE) --no-print-directory eco-signoff-run
 endif
