@@ -69,12 +69,41 @@ run 18's. So a clean checkout gives run 19's logged figures at least through glo
 stages from the tree on, and took synthesis and placement from run 18). The host is slower: placement's setup
 repair, from run 18's start to run 18's end, took 3,695 s against run 18's 2,457 s.
 
+Detailed routing, resumed
+-------------------------
+
+On 2026-12-31 the clone was pulled to commit fd7354c (a comment in ``eco/eco.mk`` and records, which no stage hash
+reads) and ``make signoff`` was started at 08:14 on the same build folder. Every stage through global routing was
+found stamped, and detailed routing started from run 20's global-route database (14 threads). Its passes, from the
+router's log:
+
+.. code-block:: text
+
+    pass    violations at its end    elapsed     peak (router's own figure)
+    0       48,120                   1 h 15 min  44.0 GB
+    1       5,378                    1 h 48 min  44.3 GB
+    2       3,657                    1 h 26 min  44.3 GB
+    3       53                       48 min      44.3 GB
+    4       6                        1.9 min     44.3 GB
+    5       6                        0 s         44.3 GB
+    6       0                        26 s        44.3 GB
+
+Detailed routing ended at 13:42 with no violation and no antenna violation: 5 h 19 min by the router's count,
+5 h 27 min for the step, 45,380,360 KB resident at its peak (``/usr/bin/time -v``). Run 19's router ended its first
+pass with the same 48,120 violations; its later passes' counts are not on record, and its whole detailed routing
+took 2 h 27 min. ``top`` read 47.6% of CPU time as stolen by the virtual machine's host at 13:03 (``st``), beside
+46.4% user time, so the router's 14 threads had about half of the machine. The stage's stamp
+(``route-436c2ae1984cb55b``) was written. The flavor ECO began next; the slack that it read before its edits, setup +7.62 ps and hold +0.08 ps,
+equals run 19's. It was stopped at 13:55, unfinished, with the rest of ``make signoff``.
+
 Not done
 --------
 
-Detailed routing (2 h 27 min on run 19's host, so about 3 h 40 min at this host's pace), the flavor ECO, fill and
-GDS could not end before this record had to be written, so run 20 was stopped at 07:13, a few minutes into
-detailed routing. The late change on a clean checkout's database, the closed block's sign-off in the new order and
+The flavor ECO, fill and GDS did not end, so the closed block's final database of run 20 does not exist yet; the next
+``make signoff`` on this build folder starts at the flavor ECO. Detailed routing took 5 h 27 min on this host, and the
+chain from global routing to the ECO revision's sign-off (detailed routing, about 30 minutes to GDS, about 1.5 hours
+for the closed block's sign-off, about 1.25 hours for the late change and about 1.5 hours for the ECO revision's
+views and sign-off, the last four scaled from run 19's or run 11's figures) takes more than 8 hours here. The late change on a clean checkout's database, the closed block's sign-off in the new order and
 the ECO revision's views and sign-off did not run; ``make signoff`` in the order of commit 03ae606 has not run to
 its end on any database.
 

@@ -251,17 +251,17 @@ the clock tree exists. Area is standard-cell area without the macros.
      - 4,519 at the tree; 151 and 2,354 at global routing
      - tree 15.2 min, global routing 50.8 min, detailed routing 2 h 27 min at 45.2 GB, flavor ECO about 9 min, fill to GDS about 10 min (``runs/r19_release.rst``)
    * - 20
-     - 7fe93f9, pulled to 03ae606 (clean checkout, empty build folder)
-     - global routing (``make gds`` stopped there)
+     - 7fe93f9, pulled to 03ae606 and to fd7354c (clean checkout, empty build folder)
+     - detailed routing (0 violations); the flavor ECO was stopped unfinished
      - -7.857 placed (TNS -54.65); +17.62 at global routing after its hold session
      - 0 at global routing
      - -28.67 at the tree after legalization; +1.45 at global routing
      - 0 at global routing (24.82% used)
-     - not run
+     - 0 in detailed routing (the router's count); sign-off's not run
      - 126,295 placed
      - not read
      - 4,519 at the tree; 151 and 2,354 at global routing
-     - synthesis 6.4 min, global placement 10.3 min, placement 72.6 min (setup repair 3,695 s, run 18's 2,457 s), tree about 27 min, global routing 68.3 min and its hold session about 14 min; no detailed routing (``runs/r20_clean_checkout.rst``)
+     - synthesis 6.4 min, global placement 10.3 min, placement 72.6 min (setup repair 3,695 s, run 18's 2,457 s), tree about 27 min, global routing 68.3 min and its hold session about 14 min; detailed routing 5 h 27 min at 45.4 GB (started again; run 19's took 2 h 27 min), with about half the CPU time stolen by the host (``runs/r20_clean_checkout.rst``)
 
 Runs 6 and 7 left no database: the machine that ran them was replaced. Their figures are the flow logs' lines as read
 during the runs. Run 6 showed the layer adjustments of global routing at work (M2 42.07%, M3 41.05%, M4 43.71%, M5

@@ -47,9 +47,12 @@ the die area that could not be measured). `make signoff` runs the closed block's
 revision's views and sign-off one after the other, the last only once the late change has finished (Building and
 testing, below), and in that order it has not yet run to its end. Run 20 (`runs/r20_clean_checkout.rst`), `make gds`
 from a clean checkout, gave the figures of runs 18 and 19 at every stage through global routing (placed -7.857 ps,
-4,519 hold buffers at the tree, no overflow, setup +17.62 ps and hold +1.45 ps, 126,295 cells) and was stopped at
-the start of detailed routing, which would take about 3 h 40 min on its host: there placement's setup repair, from
-run 18's start to run 18's end, took 3,695 s against 2,457 s.
+4,519 hold buffers at the tree, no overflow, setup +17.62 ps and hold +1.45 ps, 126,295 cells). Its detailed routing, started
+again from that database, ended with no violation after 5 h 27 min (run 19's took 2 h 27 min; the host gave the run
+about half of its CPU time, 47.6% read as stolen by the virtual machine's host). The flavor ECO that follows was
+stopped unfinished, so the GDS and every sign-off part of `make signoff` have not run on run 20; at this host's pace
+the chain from global routing to the ECO revision's sign-off takes more than 8 hours, and the build folder's stamps
+carry it from one run to the next.
 
 Release 1.0 is not declared: S21 does not come from one `make signoff` on a clean checkout within 6 hours. Run 18
 and run 19 together took about 2 hours to placement, 15 minutes for the tree, 51 for global routing, 2 hours 27
