@@ -262,6 +262,18 @@ the clock tree exists. Area is standard-cell area without the macros.
      - not read
      - 4,519 at the tree; 151 and 2,354 at global routing
      - synthesis 6.4 min, global placement 10.3 min, placement 72.6 min (setup repair 3,695 s, run 18's 2,457 s), tree about 27 min, global routing 68.3 min and its hold session about 14 min; detailed routing 5 h 27 min at 45.4 GB (started again; run 19's took 2 h 27 min), with about half the CPU time stolen by the host (``runs/r20_clean_checkout.rst``)
+   * - 21
+     - 3fdc231 (clean checkout, empty build folder)
+     - GDS; then the late change and the closed block's views by hand (below)
+     - -7.86 placed (TNS -54.65); +17.62 at global routing after its hold session; +7.62 after the flavor ECO (its own reading)
+     - 0 at global routing
+     - -28.67 at the tree after legalization; +1.45 at global routing; +7.75 at FF after the flavor ECO (its own reading)
+     - 0 at global routing (24.82% used)
+     - 0 in detailed routing (the router's count); sign-off's not run
+     - 126,295 placed; 126,244 after the flavor ECO
+     - not read
+     - 4,519 at the tree; 151 and 2,354 at global routing
+     - synthesis 3.5 min, placement 53.0 min (setup repair 2,760 s), tree about 15 min, global routing 45.0 min and its hold session about 7 min, detailed routing 2 h 8.7 min at 45.2 GB, flavor ECO to GDS about 18 min: 4 h 40 min from the clone to GDS (``runs/r21_clean_checkout.rst``)
 
 Runs 6 and 7 left no database: the machine that ran them was replaced. Their figures are the flow logs' lines as read
 during the runs. Run 6 showed the layer adjustments of global routing at work (M2 42.07%, M3 41.05%, M4 43.71%, M5
@@ -433,4 +445,4 @@ Bench and sign-off runs on the RTL:
 Records: ``r01_first_synthesis.rst`` (run 1), ``r02_first_placement.rst`` (runs 2 and 3), ``r04_first_tree.rst``
 (run 4), ``r08_first_detailed_route.rst`` (runs 8 and 9, sign-off runs S8 and S9), ``r05_tree_to_gds.rst`` (run 5 and sign-off runs S5a and S5b), ``o01_own_checks.rst`` (own checks on bad inputs),
 ``r10_grid_and_tree.rst`` (run 10 and sign-off run S10), ``r11_closure.rst`` (run 11, sign-off runs S11 to S15, the
-placement density trial), ``r12_closure.rst`` (run 12), ``r13_run_time.rst`` (run 13), ``r14_release.rst`` (run 14), ``r15_release.rst`` (run 15), ``r16_release.rst`` (run 16), ``r17_release.rst`` (run 17), ``r18_release.rst`` (run 18), ``r19_release.rst`` (run 19, sign-off runs S20 and S21), ``r20_clean_checkout.rst`` (run 20), ``e01_late_change.rst`` (the late change on runs 11 and 12, sign-off runs E1 and E2), ``b02_workload_throughput.rst`` (runs B1 and B2), ``b03_mutants.rst`` (run B3).
+placement density trial), ``r12_closure.rst`` (run 12), ``r13_run_time.rst`` (run 13), ``r14_release.rst`` (run 14), ``r15_release.rst`` (run 15), ``r16_release.rst`` (run 16), ``r17_release.rst`` (run 17), ``r18_release.rst`` (run 18), ``r19_release.rst`` (run 19, sign-off runs S20 and S21), ``r20_clean_checkout.rst`` (run 20), ``r21_clean_checkout.rst`` (run 21), ``e01_late_change.rst`` (the late change on runs 11 and 12, sign-off runs E1 and E2), ``b02_workload_throughput.rst`` (runs B1 and B2), ``b03_mutants.rst`` (run B3).

@@ -33,33 +33,34 @@ crossings of shift mode, which the configuration then listed (commit 612e8a0); S
 
 **ECO revision: not signed off on the current design.** The late change (the specification, Late change) is
 specified, modelled and written as patches in `eco/` that `make eco-sources` applies to a copy, and `make late-eco`
-puts it into a closed database. On run 19's database it stopped twice on cases that run 12's database did not have (a
-hold buffer on a removed register's scan link, and no gap in the fill for one added register), which commits 64f2498
-and ebc7410 mend; after them its synthesis, cone edit and legalization of all 2,131 new or changed cells ran, and
-its window route was stopped unfinished with run 19's work. No routed ECO database of the current design is on
-record, and the ECO revision's views and sign-off have not run on one. E2, the last ECO sign-off that passed, was
-on S17's database of the earlier RTL.
+puts it into a closed database. No routed ECO database of the current design is on record, and the ECO revision's
+views and sign-off have not run on one. The last ECO revision that was laid out and signed off is E2 (`SIGNOFF
+PASS`, 29 passed): the late change on run 12's database (sign-off S17, RTL before commit 7f0a0f9), run at commit
+93148ea (`runs/e01_late_change.rst`).
 
 **`make signoff` on a clean checkout: not passed.** The last one to run to its end, on a clean checkout of commit
 7fe93f9 on two machines, exited 2: the ECO revision's sign-off found no final database in `build/flow_eco`
 (`SIGNOFF FAIL sardonyx_are_eco`, 6 passed, 17 failed, among them gatesim on the missing `6_final.odb` and goals on
-the die area that could not be measured). `make signoff` runs the closed block's part, the late change and the ECO
-revision's views and sign-off one after the other, the last only once the late change has finished (Building and
-testing, below), and in that order it has not yet run to its end. Run 20 (`runs/r20_clean_checkout.rst`), `make gds`
-from a clean checkout, gave the figures of runs 18 and 19 at every stage through global routing (placed -7.857 ps,
-4,519 hold buffers at the tree, no overflow, setup +17.62 ps and hold +1.45 ps, 126,295 cells). Its detailed routing, started
-again from that database, ended with no violation after 5 h 27 min (run 19's took 2 h 27 min; the host gave the run
-about half of its CPU time, 47.6% read as stolen by the virtual machine's host). The flavor ECO that follows was
-stopped unfinished, so the GDS and every sign-off part of `make signoff` have not run on run 20; at this host's pace
-the chain from global routing to the ECO revision's sign-off takes more than 8 hours, and the build folder's stamps
-carry it from one run to the next.
+the die area that could not be measured). `make signoff` now runs the closed block's part, the late change and the
+ECO revision's views and sign-off one after the other, the last only once the late change has finished (Building
+and testing, below), and in that order it has not yet run to its end. Run 21 (`runs/r21_clean_checkout.rst`),
+`make signoff` on a clean checkout of commit 3fdc231, reached GDS in 4 hours 40 minutes with run 19's figures at
+every stage (placed -7.86 ps, no overflow, 0 violations after detailed routing in 2 hours 9 minutes, setup
++7.62 ps and hold +7.75 ps at FF after the flavor ECO, 8.11% SLVT); it was then stopped, and the late change and the
+closed block's views were started by hand on its build folder, since a sign-off cut short leaves nothing behind.
+What remains of `make signoff` on that folder: the closed block's views check, sign-off and own checks (about
+1.5 hours), the rest of the late change, and the ECO revision's views and sign-off (about 1.5 hours). No sign-off
+has run on run 21, so no miss of it stands in `signoff/pending`.
 
-Release 1.0 is not declared: S21 does not come from one `make signoff` on a clean checkout within 6 hours. Run 18
-and run 19 together took about 2 hours to placement, 15 minutes for the tree, 51 for global routing, 2 hours 27
-minutes for detailed routing at 45.2 GB (above the 40 GiB allowed for one step), 20 for the flavor ECO to GDS, and
-about an hour for the closed block's sign-off, so a run is resumed from its stage stamps. The late change and the ECO revision's views and sign-off come
-after that hour (on run 11's database about 31 minutes of window routes and 51.6 minutes of views and ECO
-sign-off, `runs/e01_late_change.rst`).
+The last finished layouts: of the closed block, run 19 with sign-off S21 (RTL of commit e6e11dd, flow of commit
+30c786d, sign-off configuration of commit 612e8a0, above); of the ECO revision, E2 on run 12's database at commit
+93148ea.
+
+Release 1.0 is not declared: S21 does not come from one `make signoff` on a clean checkout within 6 hours. Run 21
+took 4 hours 40 minutes from the clone to GDS (2 hours 9 minutes of it detailed routing, at 45.2 GB, above the
+40 GiB allowed for one step); the closed block's views, sign-off and own checks take about 1.5 hours more (run 19),
+and the late change and the ECO revision's views and sign-off come after them, so a run is resumed from its stage
+stamps.
 
 | Sign-off | Database | Verdict | Misses |
 |---|---|---|---|
