@@ -52,3 +52,41 @@ gives nothing to the next run. ``make signoff`` was therefore stopped at 03:02, 
 parts that leave their results in the build folder were started by hand on it: ``make late-eco`` (each step and each
 routed window leaves a stamp) and ``make views-files`` (the closed block's hand-off views, files that make rebuilds
 only when the GDS stamp is newer). The next ``make signoff`` on this build folder finds what they finished.
+
+What they gave, from their logs (the times are the logs' file dates):
+
+.. code-block:: text
+
+    part                          ended   result
+    closed block's views          03:18   14 files (GDS, netlist, LEF, SPEF at SS, TT and FF, SDC of both modes,
+                                          Liberty of both modes at each corner), make views-files exit 0;
+                                          make views-files-check then printed VIEWS CHECK PASS, 18 of 18 items
+    late change, start            03:03   parasitics of the closed database for the kept nets
+    late change, edit             03:09   2,131 cells added, 782 removed, 12,993 fill cells; 2,131 new or changed
+                                          cells legalized; 3,023 nets to route again; setup +7.62 and hold +23.96
+                                          at SS, hold +7.75 at FF on the flow's estimate; carry loop +67.29
+    window route, group 0         03:13   37 short nets, 1 try; markers 65 / 2 / 1 / 0; 0 markers left
+    window route, group 1         03:46   2,978 short nets, 3 tries: the first two stopped on a pin of a kept
+                                          net with no access point (scan_enable_tree_l0_311_net, then
+                                          scan_enable_tree_l0_533_net), and each try after took that net's
+                                          wire off in the window; markers of the third 4,152 / 673 / 426 / 83 /
+                                          13 / 0; 0 markers left; 148 kept nets routed again beside the new ones
+    window route, group 2         -       8 long nets; the first try stopped on a pin of kept net
+                                          scan_enable_tree_l0_89_net, the second (that net unwired) was routing
+                                          when the session's time ran out
+
+Each routed group left its stamp (``late-group-b616c423edefae60-0`` and ``-1``). The three stops were of the kind that
+``make late-eco`` answers by itself (a pin of a kept net with no access point, logged by ``eco/late_route.tcl``); the
+edit before them, with the mends of run 19's two stops, ran without a stop.
+
+Not done
+--------
+
+``make signoff`` on a clean checkout has not run to its end, and no sign-off ran on run 21. On this build folder the
+next ``make signoff`` finds every stage through GDS, the closed block's views and the late change through its second
+window group; what remains is the closed block's clock report, pictures, pin order check, views check, sign-off and
+own checks (about 1.5 hours, run 19), the late change's third window group, its flavor repair, fill and GDS, and the
+ECO revision's views and sign-off (about 1.5 hours). From a clean checkout the whole chain takes about 4 hours 40
+minutes to GDS, about 1.5 hours for the closed block's part, about 1 hour 15 minutes for the late change and about
+1.5 hours for the ECO revision's part: near 9 hours on this machine, more than one session allows, so it is carried
+by the stage stamps from one run to the next.

@@ -264,7 +264,7 @@ the clock tree exists. Area is standard-cell area without the macros.
      - synthesis 6.4 min, global placement 10.3 min, placement 72.6 min (setup repair 3,695 s, run 18's 2,457 s), tree about 27 min, global routing 68.3 min and its hold session about 14 min; detailed routing 5 h 27 min at 45.4 GB (started again; run 19's took 2 h 27 min), with about half the CPU time stolen by the host (``runs/r20_clean_checkout.rst``)
    * - 21
      - 3fdc231 (clean checkout, empty build folder)
-     - GDS; then the late change and the closed block's views by hand (below)
+     - GDS; then, by hand on its build folder, the closed block's views (VIEWS CHECK PASS) and the late change through two of its three window groups
      - -7.86 placed (TNS -54.65); +17.62 at global routing after its hold session; +7.62 after the flavor ECO (its own reading)
      - 0 at global routing
      - -28.67 at the tree after legalization; +1.45 at global routing; +7.75 at FF after the flavor ECO (its own reading)

@@ -48,8 +48,11 @@ and testing, below), and in that order it has not yet run to its end. Run 21 (`r
 every stage (placed -7.86 ps, no overflow, 0 violations after detailed routing in 2 hours 9 minutes, setup
 +7.62 ps and hold +7.75 ps at FF after the flavor ECO, 8.11% SLVT); it was then stopped, and the late change and the
 closed block's views were started by hand on its build folder, since a sign-off cut short leaves nothing behind.
-What remains of `make signoff` on that folder: the closed block's views check, sign-off and own checks (about
-1.5 hours), the rest of the late change, and the ECO revision's views and sign-off (about 1.5 hours). No sign-off
+The closed block's views were built and read back (`VIEWS CHECK PASS`, 18 of 18), and the late change
+routed two of its three window groups with no marker left (its edit of 2,131 cells and the mends of run 19's two
+stops ran without a stop). What remains of `make signoff` on that folder: the closed block's views check, sign-off
+and own checks (about 1.5 hours), the late change's third window group, flavor repair and GDS, and the ECO
+revision's views and sign-off (about 1.5 hours). No sign-off
 has run on run 21, so no miss of it stands in `signoff/pending`.
 
 The last finished layouts: of the closed block, run 19 with sign-off S21 (RTL of commit e6e11dd, flow of commit
